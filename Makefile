@@ -20,6 +20,7 @@ cases:
 
 -include tb/sim.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include tests/fourstate/fourstate.mk
 -include tests/scan/scan.mk
 
@@ -60,9 +61,17 @@ vt-mix-bad:
 SIGNOFF_VARIANT ?= base
 SIGNOFF_RESULTS = build/flow/results/asap7/dru/$(SIGNOFF_VARIANT)
 
+# Every step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS = scan-shift DRU_ODB=$(SIGNOFF_RESULTS)/6_final.odb, four-state, \
+	vt-mix VT_ODB=$(SIGNOFF_RESULTS)/6_final.odb, check-floorplan PLACED=$(SIGNOFF_RESULTS)/6_final.odb
+
 signoff: gds
-	signoff run signoff/dru.toml -D flow=$(SIGNOFF_VARIANT) -j $(THREADS)
-	$(MAKE) --no-print-directory scan-shift DRU_ODB=$(SIGNOFF_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory four-state
-	$(MAKE) --no-print-directory vt-mix VT_ODB=$(SIGNOFF_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory check-floorplan PLACED=$(SIGNOFF_RESULTS)/6_final.odb
+	failed=0; \
+	signoff run signoff/dru.toml -D flow=$(SIGNOFF_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	IFS=,; for step in $(SIGNOFF_STEPS); do \
+		IFS=' '; $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of 5 steps failed"; \
+	test $$failed -eq 0

@@ -35,13 +35,14 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export SYNTH_MEMORY_MAX_BITS = 4096
 
-# Floorplan. The L outline follows the synthesized area unless DRU_WIDTH and
-# DRU_HEIGHT fix it. The core sits a margin inside the die, because pdngen
-# drops the vias of rails that lie on the die edge (PDN-0195).
+# Floorplan. The outline was derived from 54% utilization on the frozen
+# netlist and is fixed from there on. Emptying DRU_WIDTH and DRU_HEIGHT derives
+# it again. The core sits a margin inside the die, because pdngen drops the
+# vias of rails that lie on the die edge (PDN-0195).
 export DRU_UTILIZATION = 0.54
 export DRU_CORE_MARGIN = 0.54
-export DRU_WIDTH ?=
-export DRU_HEIGHT ?=
+export DRU_WIDTH ?= 224.910
+export DRU_HEIGHT ?= 160.650
 export PRE_FLOORPLAN_TCL = $(DRU_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(DRU_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DRU_FLOW)/scan.tcl
@@ -76,15 +77,20 @@ export LAYER_PARASITICS_FILE = $(DRU_FLOW)/parasitics.tcl
 export PRE_CTS_TCL = $(DRU_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(DRU_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Route every clock net at double width and spacing. At single width a leaf
+# of 15 sinks spread over 70 um had 3.4 kohm of wire and a 96 ps clock slew at
+# the typical corner, over the 60 ps limit.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr full
 export DRU_FLOW_SDC = $(DRU_FLOW)/flow.sdc
 export HOLD_SLACK_MARGIN = 5
 
 # Global route. The clock is routed on M5 to M7, as its parasitics are
-# estimated on M5 from the tree on. Repair stays with the post-tree hook: at
-# global route, hold repair on the first run kept inserting a buffer a pass for
-# 500 passes on one scan input 0.8 ps short and never ended.
+# estimated on M5 from the tree on. Slew and setup are repaired on the global
+# routes, and hold waits for the ECO stage.
 export MIN_CLK_ROUTING_LAYER = M5
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(DRU_FLOW)/global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DRU_FLOW)/final.tcl

@@ -12,16 +12,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
 
-# Vias between the layers. M8 runs parallel to M6, so the mesh drops onto the
-# M5 straps. Cuts above M6 are spread to 0.114 um, because pdngen's default
-# arrays break the via spacing rules there.
+# Connect each layer to the next one up. A stack from M5 straight to M8
+# leaves an M6 pad as tall as the M8 strap, over the deck's 640 nm limit, so
+# the current comes down through the M7 straps instead. The V6 and V8 arrays
+# are spread, because pdngen's default pitch breaks the via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Connect the memories' M4 supply bars to the M5 straps that cross them

@@ -1,0 +1,106 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract the routed wires and annotate both corners, since a single read
+# leaves the fast corner's hold a few ps off
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_routed {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+}
+
+# Describe each signal net by its pins and their cells' places
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set description {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend description [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $description]
+  }
+  return $pins
+}
+
+extract_routed 5_4_eco_before
+report_routed "before repair"
+
+# Free the filler sites for new and larger cells
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+set pins_before [net_pins]
+global_route -start_incremental
+
+# Repair slew, setup and hold on the extracted wires. Hold repair is capped,
+# because on one scan input it has added a buffer a pass without end.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -max_passes 20 -verbose
+
+# Legalize the new cells next to the unchanged ones
+detailed_placement
+check_placement -verbose
+
+# Remove the wires of every net whose pins changed or moved, so that the
+# router connects them again
+set pins_after [net_pins]
+set rerouted 0
+dict for {name description} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $description} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO nets to route again: $rerouted"
+global_route -end_incremental
+
+# Route the changed nets with the flow's settings
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 951 "The ECO left unrouted nets"
+}
+
+# Fill the rows again and join the new cells to the supply
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+extract_routed 5_4_eco_after
+report_routed "after repair"
+report_design_area
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
