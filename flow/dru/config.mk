@@ -86,8 +86,8 @@ export DRU_FLOW_SDC = $(DRU_FLOW)/flow.sdc
 export HOLD_SLACK_MARGIN = 5
 
 # Global route. The clock is routed on M5 to M7, as its parasitics are
-# estimated on M5 from the tree on. Slew and setup are repaired on the global
-# routes, and hold waits for the ECO stage.
+# estimated on M5 from the tree on. Slew, setup and hold are repaired on the
+# global routes, and again by the ECO stage on the extracted routed wires.
 export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(DRU_FLOW)/global_route.tcl

@@ -25,61 +25,39 @@ proc report_routed {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 }
 
-# Describe each signal net by its pins and their cells' places
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set description {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend description [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $description]
-  }
-  return $pins
-}
-
 extract_routed 5_4_eco_before
 report_routed "before repair"
 
 # Free the filler sites for new and larger cells
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-set pins_before [net_pins]
 global_route -start_incremental
 
 # Repair slew, setup and hold on the extracted wires. Hold repair is capped,
-# because on one scan input it has added a buffer a pass without end.
+# because on one scan input it has added a buffer an iteration without end.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -max_passes 20 -verbose
+repair_timing -hold -hold_margin 5 -max_iterations 800 -verbose
 
 # Legalize the new cells next to the unchanged ones
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
-# Remove the wires of every net whose pins changed or moved, so that the
-# router connects them again
-set pins_after [net_pins]
-set rerouted 0
-dict for {name description} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $description} {
+# Remove every signal wire and route again from the kept guides. Routing
+# only the changed nets on this database left hundreds of thousands of
+# violations in the router's first pass.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-puts "ECO nets to route again: $rerouted"
-global_route -end_incremental
 
-# Route the changed nets with the flow's settings
+# Route with the flow's settings
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)

@@ -1,12 +1,8 @@
 # Before global routing
 
-# Repair setup alone after global routing. Hold is repaired on the extracted
-# wires of the ECO stage, because hold repair here once added one buffer a
-# pass on a scan input for 500 passes without ending.
+# Cap the repair iterations after global routing, because hold repair once
+# added one buffer an iteration on a scan input for 500 iterations without end.
 rename ::repair_timing_helper ::dru_repair_timing_helper
 proc ::repair_timing_helper {args} {
-  if {[llength $args] == 0} {
-    set args -setup
-  }
-  ::dru_repair_timing_helper {*}$args
+  ::dru_repair_timing_helper {*}$args -max_iterations 800
 }
