@@ -77,11 +77,6 @@ export LAYER_PARASITICS_FILE = $(DRU_FLOW)/parasitics.tcl
 export PRE_CTS_TCL = $(DRU_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(DRU_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-
-# Route every clock net at double width and spacing. At single width a leaf
-# of 15 sinks spread over 70 um had 3.4 kohm of wire and a 96 ps clock slew at
-# the typical corner, over the 60 ps limit.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr full
 export DRU_FLOW_SDC = $(DRU_FLOW)/flow.sdc
 export HOLD_SLACK_MARGIN = 5
 
