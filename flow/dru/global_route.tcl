@@ -1,5 +1,17 @@
 # Before global routing
 
+# Take the tree's non-default rules off the clock nets. With the M7 supply
+# straps, double-spaced clock nets were pushed onto M2 to M4, and one
+# weight-unit leaf got 157 ps of wire delay.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "Removed the non-default rule of $ruled clock nets"
+
 # Cap the repair iterations after global routing, because hold repair once
 # added one buffer an iteration on a scan input for 500 iterations without end.
 rename ::repair_timing_helper ::dru_repair_timing_helper
