@@ -79,3 +79,33 @@ routed. A run that decided something has its own record.
      - 71 (M6.W.2)
      - 7,360.5
      - `s1_full_signoff.rst <s1_full_signoff.rst>`_
+   * - G1
+     - 19282fb (grid) on R1's placed database
+     - power grid rebuilt, flow's own IR analysis
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - `g1_power_grid_trial.rst <g1_power_grid_trial.rst>`_
+   * - C2
+     - 19282fb and aa55144 on the placed databases of R1 and R2
+     - clock tree and repair; global route for the clock rule
+     - -158.8 (double-width clock nets, before repair)
+     - -5,923
+     - -130.0 (FF, before repair)
+     - not read
+     - not run
+     - not read
+     - `c2_clock_tree_trials.rst <c2_clock_tree_trials.rst>`_
+   * - E1
+     - 58653a3 (ECO stage) on R1's routed database
+     - ECO repair and routing
+     - +5.1 after repair (estimated on the extracted wires)
+     - 0
+     - -6.4 (FF, after repair)
+     - not read
+     - see record
+     - not read
+     - `e1_eco_trial.rst <e1_eco_trial.rst>`_

@@ -32,7 +32,26 @@ changed or moved, and routed only those. The router diverged in its first
 pass (616,487 violations at 30%, 987,350 at 60%), and the trial was stopped.
 The second trial removes every signal wire and routes again from the kept
 global guides. Its first pass ended with 18,325 violations, against 14,467
-for R1's own detailed route, and converged like a fresh route.
+for R1's own detailed route, and converged to 0 violations. The new routes
+gave back much of the repair, though, since every net took another path:
+
+.. code-block:: text
+
+   ECO after repair
+   worst slack max -49.6
+   worst slack min -8.0
+   tns max -432.8
+
+Seven pins were still over the slew limit, the worst at 430 ps on the input
+of a placement buffer.
+
+A third trial, on run R2's routed database, kept every unchanged cell LOCKED
+while the new and resized cells were legalized, so that only 830 of 56,897
+nets had to be routed again (389 hold buffers, 10 slew buffers, setup +6.7 ps
+and hold +5.0 ps after repair). The router still diverged (658,424
+violations at 50%, 1,485,077 at 80%) and the trial was stopped. Routing only
+the changed nets fails on this database whatever their number, and the cause
+was not found.
 
 Decision: the ECO stage routes every signal net again, and hold repair also
 runs on the global routes (capped at 800 iterations) so that the ECO has less
