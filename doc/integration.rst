@@ -99,7 +99,53 @@ the block on M8 and M9 between its straps.
 Hand-off views
 --------------
 
-The block is delivered as GDS, a LEF abstract of the L outline, Liberty timing
-models at SS and FF, the netlist, SPEF and the SDC of each mode. The SRAM
-timing views are typical only, so the block's timing and power figures that
-rest on them are estimates.
+The block is delivered as the views below, which ``make views`` writes from
+the routed results into ``build/flow/views/base/``. The SRAM timing views are
+typical only, so the block's timing and power figures that rest on them are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dru.gds``
+     - the layout, streamed with the platform's layer map
+   * - ``dru.lef``
+     - abstract with every port and the M9 supply straps as power pins
+   * - ``dru_ss.lib``, ``dru_ff.lib``
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+   * - ``dru.v``
+     - the routed netlist without physical-only cells
+   * - ``dru.spef``
+     - the routed parasitics
+   * - ``dru_func.sdc``, ``dru_shift.sdc``
+     - the constraints of each mode, with the port delays resolved against a
+       register's clock pin
+
+The LEF gives the bounding box as its size, because the kit's technology LEF
+defines no OVERLAP layer. The obstructions cover the L alone, so the notch is
+free for your placement and routing. ``make check-lef`` holds the abstract to
+the routed DEF's ports and outline.
+
+Each Liberty view is written in a session that loads only its corner, and
+without a driving cell on any input. With both corners loaded the fast view
+would take the slow clock-to-output delay, and a driving cell would be counted
+once in the view and again by your own driver. Note the following when you
+time the block from these views:
+
+- The models carry no on-chip variation. ``write_timing_model`` ignores
+  ``set_timing_derate``, so apply the 5% late derate of the block's own
+  sign-off, and the 10% on the SRAMs, at your level.
+- Each output has one clock-to-output arc, taken on the late path. On
+  ``depth_tdata[7]`` at FF the block's own early arrival is up to 26 ps below
+  the view's figure, so hold at your registers reads optimistic by up to that
+  much. Keep that margin on paths from the block's outputs.
+- ``VDD`` and ``VSS`` appear as plain pins, ``scan_en`` has no arc (it is held
+  at 0 in the functional mode), and there is no shift-mode model. Time scan
+  shift from the netlist, SPEF and ``dru_shift.sdc``.
+
+The block is one flat level, so it needs no flat timing across a hierarchy of
+its own. Time it at your level from the views above, or flat from the netlist
+and SPEF.
