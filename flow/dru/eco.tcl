@@ -76,9 +76,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Save the database ahead of the extraction, which drops the router's patches
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
 extract_routed 5_4_eco_after
 report_routed "after repair"
 report_design_area
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
