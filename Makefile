@@ -64,14 +64,14 @@ SIGNOFF_RESULTS = build/flow/results/asap7/dru/$(SIGNOFF_VARIANT)
 # Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = scan-shift DRU_ODB=$(SIGNOFF_RESULTS)/6_final.odb, four-state, \
-	vt-mix VT_ODB=$(SIGNOFF_RESULTS)/6_final.odb, check-floorplan PLACED=$(SIGNOFF_RESULTS)/6_final.odb
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
 signoff: gds
 	failed=0; \
 	signoff run signoff/dru.toml -D flow=$(SIGNOFF_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	IFS=,; for step in $(SIGNOFF_STEPS); do \
-		IFS=' '; $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
-	done; \
+	$(SIGNOFF_MAKE) scan-shift DRU_ODB=$(SIGNOFF_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
+	$(SIGNOFF_MAKE) four-state || failed=$$((failed + 1)); \
+	$(SIGNOFF_MAKE) vt-mix VT_ODB=$(SIGNOFF_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
+	$(SIGNOFF_MAKE) check-floorplan PLACED=$(SIGNOFF_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 5 steps failed"; \
 	test $$failed -eq 0
