@@ -617,7 +617,9 @@ on the synthesized netlist. The macros take 3 x 2793 + 2 x 702.2 + 351.1 =
 (A + 10,135) / 0.54, so H = sqrt(L area / (0.84 x 1.4)) and W = 1.4 H. The
 outline is computed from the first synthesis and fixed at RTL freeze. The
 synthesis of run P2 gave A = 5,960 um2, an L core of 29,935 um2 and a die of
-224.910 x 160.650 um with the notch from (134.946, 96.390).
+224.910 x 160.650 um with the notch from (134.946, 96.390). The frozen RTL
+(commit d750f68) gave the same outline, which the flow settings now fix: a
+notch of 89.964 x 64.260 um and a die bounding box of 36,132 um2.
 
 .. list-table::
    :header-rows: 1

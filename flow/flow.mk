@@ -127,7 +127,8 @@ check-floorplan:
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --synth $(FLOW_RESULTS)/1_synth.odb --placed $(PLACED) \
 		--settings $(FLOW_ROOT)/flow/dru/config.mk
 
-# The checker must refuse a pin on the wrong edge and signal routing above M7
+# The checker must refuse a pin on the wrong edge, signal routing above M7
+# and a signal wire on M8
 check-floorplan-bad:
 	mkdir -p $(FLOW_WORK)
 	! python3 $(FLOW_ROOT)/scripts/check_floorplan.py --dump $(FLOW_ROOT)/tests/cases/floorplan_wrong_pin_side.json \
@@ -136,6 +137,11 @@ check-floorplan-bad:
 	! python3 $(FLOW_ROOT)/scripts/check_floorplan.py --dump $(FLOW_ROOT)/tests/cases/floorplan_good.json \
 		--settings $(FLOW_ROOT)/tests/cases/floorplan_wrong_layers.mk > $(FLOW_WORK)/floorplan-bad.log
 	grep "^FAIL  signal routing layers M2 to M9" $(FLOW_WORK)/floorplan-bad.log
+	python3 -c 'import json, sys; case = json.load(open(sys.argv[1])); case["signal_wire_layers"] = ["M2", "M8"]; json.dump(case, open(sys.argv[2], "w"))' \
+		$(FLOW_ROOT)/tests/cases/floorplan_good.json $(FLOW_WORK)/floorplan_wire_on_m8.json
+	! python3 $(FLOW_ROOT)/scripts/check_floorplan.py --dump $(FLOW_WORK)/floorplan_wire_on_m8.json \
+		--settings $(FLOW_ROOT)/flow/dru/config.mk > $(FLOW_WORK)/floorplan-bad.log
+	grep "^FAIL  signal wires on M2 M8$$" $(FLOW_WORK)/floorplan-bad.log
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --dump $(FLOW_ROOT)/tests/cases/floorplan_good.json \
 		--settings $(FLOW_ROOT)/flow/dru/config.mk
 

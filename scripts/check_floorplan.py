@@ -68,8 +68,11 @@ def dump_design(synth_odb, placed_odb):
                          for obstruction in block.getObstructions()],
         "pins": [],
         "supply_layers": [],
-        "signal_wire_layers": [],
+        "signal_wire_layers": set(),
     }
+    wire_opcodes = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT,
+                    odb.dbWireDecoder.RECT)
 
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -99,14 +102,15 @@ def dump_design(synth_odb, placed_odb):
                     if not shape.isVia():
                         supply.add(shape.getTechLayer().getName())
         elif net.getWire() is not None:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(net.getWire())
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                if not shape.isVia():
-                    design["signal_wire_layers"].append(shape.getTechLayer().getName())
+            decoder = odb.dbWireDecoder()
+            decoder.begin(net.getWire())
+            opcode = decoder.next()
+            while opcode != odb.dbWireDecoder.END_DECODE:
+                if opcode in wire_opcodes:
+                    design["signal_wire_layers"].add(decoder.getLayer().getName())
+                opcode = decoder.next()
     design["supply_layers"] = sorted(supply)
-    design["signal_wire_layers"] = sorted(set(design["signal_wire_layers"]))
+    design["signal_wire_layers"] = sorted(design["signal_wire_layers"])
 
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():

@@ -8,65 +8,69 @@ disparity and variance from a base-2 softmax, one pixel every 8 cycles. It is
 one flat ASAP7 macro with an L-shaped outline, one clock at 1.125 GHz, four
 blend lanes and six SRAMs.
 
-![Routed design, run R1](doc/images/routed.png)
+![Routed design, run R3](doc/images/routed.png)
 
-Routed design of run R1, from `make picture`: macros dark blue, flops coloured
+Routed design of run R3, from `make picture`: macros dark blue, flops coloured
 by unit (weight green, blend blue, softmax cyan, regression magenta, linebuf
 orange, configuration purple, cost skid red), other cells grey.
 
-The design is **not signed off**. The first complete sign-off run (S1) on the
-routed design ended SIGNOFF FAIL: 23 checks passed, and slack, clocks,
-electrical, ir, drc and record failed. Setup misses by 134 ps and hold by
-30 ps. The full sign-off run, the
-Vt-recovery ECO and the hand-off views have not been run yet.
+The design is **not signed off**. The RTL is frozen at commit d750f68: after
+the freeze an RTL change needs a reason from a report, a review or a failing
+test. The outline is fixed at 224.910 x 160.650 um with a notch of 89.964 x
+64.260 um from (134.946, 96.390), a die bounding box of 36,132 um2. The latest
+complete sign-off run, S3 on the routed design of run R3, ended
+@S3VERDICT@. Every miss stands in `signoff/pending` with its figure. The
+Vt-recovery ECO has not been run yet.
 
 ## Targets and results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| Core clock 1.125 GHz (889 ps) at SS, 0.63 V, 100 C with OCV | worst setup slack -134.1 ps (68 endpoints), extracted | run S1 |
-| Hold at FF | -29.5 ps (228 endpoints), extracted | run S1 |
-| Sustained throughput: one pixel per 32/lanes cycles | 8.000 cycles per pixel at 4 lanes (32) | bench run `workload`, signoff bench at commit 5d2b25f |
-| Latency, guide beat to its last result: at most 96 cycles | 82 cycles, worst over all runs | bench, `make sim` at the commit that registers the weight unit's input |
-| About 50,000 placed cells | 46,796 synthesized cells (run F1); 47,284 placed logic cells (run P2) | runs F1, P2 |
-| Starting utilization 54% | 54.0% over the L core | run P2 |
-| SLVT at most 25% of cells | 7.4% after the clock tree | run F1 |
-| No overflow, no routing violations | 0 overflow, 0 violations after detailed route, 0 antenna faults | run R1 |
+| Core clock 1.125 GHz (889 ps) at SS, 0.63 V, 100 C with OCV | @SETUP@ | run S3 |
+| Hold at FF | @HOLD@ | run S3 |
+| Sustained throughput: one pixel per 32/lanes cycles | 8.000 cycles per pixel at 4 lanes (32) | bench, run S3 |
+| Latency, guide beat to its last result: at most 96 cycles | 82 cycles, worst over all runs | bench, run S3 |
+| About 50,000 placed cells | 46,790 synthesized, 56,076 placed with taps, tree and repair buffers | run S3 |
+| Starting utilization 54% | 53.8% over the L core of 29,935 um2 | run S3, `make check-floorplan` |
+| SLVT at most 25% of cells | @SLVT@ | run S3, `make vt-mix` |
 | RVT at least 30% after the Vt-recovery ECO | not run | |
-| Static IR drop within 2% per rail | VDD 8.77%, VSS 2.00% | run S1 |
-| DRC and LVS | LVS passes; DRC has 71 M6.W.2 markers (maximum M6 width) | run S1 |
-| Signal routing M1 to M7, M8 and M9 for power | routed on M2 to M7 (flow setting); not judged by sign-off yet | run R1 |
-| Standard-cell leakage at TT, 0.7 V, 25 C before and after the ECO | 77.5 uW after placement (information), ECO not run | run P2, `make vt-mix` |
+| Static IR drop within 2% per rail | @IR@ | run S3 |
+| Clock-pin slew at most 60 ps at TT | @CLKSLEW@ | run S3 |
+| Port registers within the skew rule of their mean | @PORTSKEW@ | run S3 |
+| No overflow, no routing violations | 0 overflow, 0 router violations, 0 antenna faults; @ROUTING@ | runs R3, S3 |
+| DRC and LVS | @DRC@ | run S3 |
+| Signal routing M2 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M1, M2, M5 to M9 | run S3, `make check-floorplan` |
+| Standard-cell leakage at TT, 0.7 V, 25 C before and after the ECO | @LEAK@ before the ECO (information) | run S3, `make vt-mix` |
 
-Runs are listed in [runs/README.rst](runs/README.rst).
+Runs are listed in [runs/README.rst](runs/README.rst). The sign-off figures of
+S3 are recorded in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
 Closed:
 - The specification, interface, integration notes and review table in `doc/`.
-- The RTL of every unit at full size with all six SRAMs, the reference model
-  and its test cases, and the self-checking testbench (twelve runs).
-- `signoff run signoff/dru.toml --only lock,design,bench,coverage,mutants,goals`
-  passes: coverage 99.8% of lines and 99.7% of branches, mutants 28 of 30 and
-  17 of 20 in control logic (CI run on commit 33c3ff1).
-  Gate simulation passed on the synthesized and final netlists, and
-  equivalence, the RTL comparison, LVS, routing, structure and crossings
-  passed in run S1.
-- Constraints for the `func` and `shift` modes, and the flow through
-  placement with its CI gates.
-- Scan: eight chains of 764 flops stitched by location. The scan shift
-  simulation passes on every chain of the stitched clock-tree database.
-- The four-state reset simulation in Icarus, and the Vt-mix and leakage
-  script, each seen to fail on a bad input.
+- The RTL of every unit at full size with all six SRAMs, frozen at d750f68,
+  the reference model and its test cases, and the self-checking testbench
+  (twelve runs).
+- CI (`make ci`) runs sign-off of the sources, bench, coverage (99.8% of
+  lines, 99.7% of branches) and mutants (28 of 30, and 17 of 20 in control
+  logic), and the flow through global placement with its gates.
+- The flow from a clean checkout to GDS with `make signoff`: the L outline,
+  macros and pins by query, the M1 to M9 supply grid, scan swap and stitching
+  (eight chains of 771 or 772 flops), the clock tree with the SRAM clock pins
+  on the register tree, repair at global route, detailed routing and the
+  scripted ECO on the extracted routed database.
+- In run S3 @S3PASSED@
+- The project's own checks: scan shift simulation through every chain, the
+  four-state reset simulation, the floorplan and utilization check, the
+  Vt-mix and leakage script and the LEF check, each seen to fail on a bad
+  input.
+- Hand-off views with `make views`: GDS, the LEF abstract of the L, Liberty at
+  SS and FF, the netlist, SPEF and SDC (see the integration notes).
 
-Open:
-- The misses of run S1, none yet listed in `signoff/pending`: setup and hold
-  (the clock tree's gated and ungated branches differ by about 80 ps), clock
-  slew, signal slew, IR drop (8.77% on VDD), M6 strap width (DRC) and the
-  first recorded figures.
+Open (each in `signoff/pending`):
+@OPEN@
 - The Vt-recovery ECO and its own sign-off configuration.
-- Hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC).
-- RTL freeze and the outline goal.
 - Four mutants of the main draw survive. Each was analysed and changes nothing
   at the ports (a valid bit that a 4-cycle reset clears through its
   predecessor, and decoder states that no input sequence reaches).
@@ -84,9 +88,10 @@ kit of the flow, and `signoff`, the project's sign-off command.
 | `make sim` | every bench run in Verilator, `make sim TEST=workload` for one |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow, saving a database after each stage in `build/flow/` |
-| `make cts`, `make route`, `make gds` | later stages, each from the saved database of the stage before |
+| `make cts`, `make route`, `make eco`, `make gds` | later stages, each from the saved database of the stage before; `eco` repairs the routed database on its extracted wires |
 | `make four-state`, `make scan-shift`, `make vt-mix` | the project's own checks: four-state reset, scan shift through every chain, Vt mix and TT leakage |
-| `make signoff` | the layout to GDS, the sign-off command and the project's own checks |
+| `make signoff` | the layout to GDS, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` records the figures |
+| `make views` | the hand-off views of the routed design, and `make check-lef` |
 | `make picture` | the layout picture of a database |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
