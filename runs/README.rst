@@ -109,3 +109,43 @@ routed. A run that decided something has its own record.
      - see record
      - not read
      - `e1_eco_trial.rst <e1_eco_trial.rst>`_
+   * - R2
+     - ec07c8a to 653773a, clean checkout
+     - GDS, after the ECO stage
+     - -1.8 (extracted, flow)
+     - -1.8
+     - -1.3 (FF, flow)
+     - 0
+     - 0 (router)
+     - 17,619
+     - `r2_second_routed.rst <r2_second_routed.rst>`_
+   * - S2
+     - 653773a
+     - full sign-off run on R2
+     - -1.8
+     - -1.8
+     - -1.2 (FF)
+     - 0
+     - 20,859 routing and 24,660 DRC markers (patches lost)
+     - 7,412.1
+     - `r2_second_routed.rst <r2_second_routed.rst>`_
+   * - R3
+     - 78ecea4 on R2's routed database
+     - GDS, ECO repeated
+     - -1.8 (extracted, flow)
+     - -1.8
+     - -1.3 (FF, flow)
+     - 0
+     - 0 (router)
+     - 17,619
+     - `r3_routed_eco.rst <r3_routed_eco.rst>`_
+   * - S3
+     - 78ecea4
+     - full sign-off run on R3, recorded
+     - -1.8
+     - -1.8
+     - -1.2 (FF)
+     - 0
+     - 0
+     - 7,412.1
+     - `r3_routed_eco.rst <r3_routed_eco.rst>`_
