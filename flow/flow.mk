@@ -10,8 +10,9 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dru/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/dru/$(FLOW_VARIANT)
 
-# Pin the thread count so that placement repeats exactly
-FLOW_THREADS ?= 4
+# Pin the thread count so that placement, repair and routing repeat exactly.
+# The recorded runs use 8 threads, and so does the release.
+FLOW_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS after the design settings, so the list goes
 # on the command line. DFFHQx4 has no scan twin, and RVT is there only for the

@@ -6,7 +6,8 @@ FLOW_ROOT ?= $(abspath $(dir $(VIEWS_MAKEFILE))/..)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 4
+# The thread count of the flow (flow/flow.mk), at which the runs repeat
+FLOW_THREADS ?= 8
 OPENROAD_RUN ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # The design handed over is the Vt-recovery ECO's database

@@ -6,7 +6,8 @@ FLOW_ROOT ?= $(abspath $(dir $(VT_ECO_MAKEFILE))/..)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 4
+# The thread count of the flow (flow/flow.mk), at which the runs repeat
+FLOW_THREADS ?= 8
 OPENROAD_RUN ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 VT_ECO_BASE = $(FLOW_WORK)/results/asap7/dru/base

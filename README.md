@@ -41,7 +41,7 @@ release commit is named.
 | Hold at FF, 0.77 V, 0 C | +1.8 ps | +4.3 ps (worst over all corners +3.0 ps at SS) | run S8, both configurations |
 | Sustained throughput: one pixel per 32/lanes cycles | 8.000 cycles per pixel at 4 lanes | unchanged, logic frozen | bench, run S8 |
 | Latency, guide beat to its last result: at most 96 cycles | 82 cycles, worst over all runs | unchanged, logic frozen | bench, run S8 |
-| About 50,000 placed cells | 46,790 synthesized, 56,783 placed with taps, tree and repair buffers | 56,783 | run S8 |
+| About 50,000 placed cells | 46,790 synthesized; 56,783 placed standard cells with the clock tree and repair buffers, counted as the Vt mix counts them (without the 2,462 tap cells, fill, decap and SRAMs) | 56,783 | run S8, `make vt-mix` on R8 |
 | Starting utilization 54% | 53.8% over the L core of 29,935 um2 | unchanged placement | `make check-floorplan`, run R8 |
 | Outline fixed at freeze: die bounding box at most 36,132 um2 | 36,131.8 um2 | unchanged outline | run S8 (goals) |
 | SLVT at most 25% of cells | 7.5% (LVT 92.4%, RVT 0.1%) | 7.1% (LVT 61.9%) | `make vt-mix`, `make vt-eco-report`, run R8 |
@@ -51,7 +51,7 @@ release commit is named.
 | Port registers within 5% of the period (44.45 ps) of their mean | 38.8 ps at SS, 31.9 at TT, 27.7 at FF | unchanged clock tree | run S8, both configurations |
 | No overflow, no routing violations | 0 overflow, 0 router violations; routing check passes | unchanged wires (frozen check) | runs R6 and S8 |
 | DRC and LVS | pass (no class beyond a stock block's) | pass | run S8, both configurations |
-| Signal routing M2 to M7, M8 and M9 for power | signal wires on M1 to M7 (M1 for pin access), supply grid on M1 to M3 and M5 to M9, supply pins on M9 | unchanged wires | `make check-floorplan`, run R8 |
+| Signal routing on M1 to M7, M8 and M9 for power | signal wires on M1 to M7 (M1 for pin access), supply grid on M1 to M3 and M5 to M9, supply pins on M9 | unchanged wires | `make check-floorplan`, run R8 |
 | Standard-cell leakage at TT, 0.7 V, 25 C, before and after the ECO (information) | 102.52 uW (SRAMs 773.40 uW, estimate) | 89.56 uW, -12.6% (SRAMs unchanged) | `make vt-eco-report`, run R8 |
 
 Runs are listed in [runs/README.rst](runs/README.rst), and the sign-off
@@ -114,8 +114,6 @@ Open:
 
 ## Using the repository
 
-## Using the repository
-
 The project needs the tools installed on its machine: Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog,
 KLayout's Python module, Python 3 with NumPy for the case generator, the ASAP7
@@ -133,6 +131,12 @@ kit of the flow, and `signoff`, the project's sign-off command.
 | `make signoff` | the closed layout to GDS and its Vt-recovery ECO, the sign-off command on both configurations, the project's own checks on both databases and the views, eleven steps that all run; `SIGNOFF_ARGS=--record` records the figures |
 | `make views` | the hand-off views of the ECO's database, and `make check-lef`; `VIEWS_VARIANT=base` for the closed design |
 | `make picture` | the layout picture of a database |
+
+The flow runs at 8 threads (`FLOW_THREADS`) and sign-off with 8 jobs
+(`THREADS`), the thread count of every recorded run; the flow repeats exactly
+only at a fixed thread count. The release run is, from a clean checkout:
+
+    make signoff SIGNOFF_ARGS=--record
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
