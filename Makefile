@@ -30,7 +30,7 @@ cases:
 signoff-ci:
 	signoff run signoff/dru.toml --only lock,design,bench,coverage,mutants
 
-CI_STEPS = signoff-ci ci-place early check-floorplan check-floorplan-bad check-place-bad four-state four-state-bad
+CI_STEPS = signoff-ci ci-place early check-floorplan check-floorplan-bad check-place-bad hold-report-bad four-state four-state-bad
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -83,5 +83,6 @@ signoff: gds
 	$(SIGNOFF_MAKE) vt-eco-report VT_SIGNOFF_CLOSED=build/signoff/dru/report.json \
 		VT_SIGNOFF_ECO=build/signoff/dru-eco/report.json || failed=$$((failed + 1)); \
 	$(SIGNOFF_MAKE) views || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 11 steps failed"; \
+	$(SIGNOFF_MAKE) hold-report || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 12 steps failed"; \
 	test $$failed -eq 0

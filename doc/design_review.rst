@@ -3,7 +3,7 @@ JUNEDA-DRU design review
 
 The plan was reviewed before design work by reading and arithmetic against the
 requirements, and a second reading of the plan added cases C1 to C5. Cases L1
-to L4 came from the layout runs. Each row gives the failing case, its severity,
+to L6 came from the layout runs. Each row gives the failing case, its severity,
 the fix and the test or run that covers it. The bench runs are named as in
 ``design.json``.
 
@@ -158,5 +158,28 @@ the fix and the test or run that covers it. The bench runs are named as in
        ps.
      - high
      - After the tree, a delay buffer goes in front of each leaf whose port
-       registers arrive over 20 ps early.
-     - runs C3 and S5
+       registers arrive over 20 ps early if it launches to an output port,
+       over 35 ps early if it only captures input ports (from trial H4 on).
+     - runs C3, S5 and H4
+   * - L5
+     - The chains are stitched by position before the tree, so a chain keeps
+       crossing between leaves whose arrivals differ. A hop between leaves
+       then needs hold padding in shift mode at FF: 4,306 of the 6,164 hops
+       crossed leaves and 4,425 hold buffers stood on scan hops (run R8).
+     - medium
+     - After the tree, the chains are stitched again leaf by leaf, balanced
+       to within one flop, each from its own scan input to its own scan
+       output; the clock-tree stage counts the chains' ends as port
+       registers.
+     - ``make hold-report`` (hop counts), ``make scan-shift``, trials H1 to
+       H4
+   * - L6
+     - No tree buffer within 40 um of the cost RAMs arrives ahead of the
+       register mean, so their clocks came 5 to 21 ps after it and about
+       2,000 hold buffers padded their inputs against the 50 ps SRAM hold
+       (run R8).
+     - medium
+     - Such an SRAM gets a clock buffer of its own beside the macro, fed
+       from an earlier tree buffer within 150 um that feeds no register, so
+       that its pin arrives about 60 ps before the mean at SS.
+     - ``make hold-report``, trial H3

@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place cts route eco eco-swap gds scan-chains layout-pictures ci-place check-place check-place-bad early check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan place cts route eco eco-swap gds scan-chains hold-report hold-report-bad layout-pictures ci-place check-place check-place-bad early check-floorplan check-floorplan-bad flow-clean
 
 synth:
 	$(ORFS) synth
@@ -86,6 +86,20 @@ SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 scan-chains:
 	DRU_ODB=$(SCAN_ODB) DRU_CHAINS=$(FLOW_RESULTS)/scan_chains.json \
 		$(OPENROAD_RUN) $(FLOW_ROOT)/flow/dru/scan_chains.tcl
+
+# Hold buffers and scan hops after each stage that repairs hold, and in the
+# final database
+HOLD_STAGES = 4_cts 5_1_grt 5_4_eco 6_final
+hold-report:
+	set -o pipefail; for stage in $(HOLD_STAGES); do \
+		DRU_ODB=$(FLOW_RESULTS)/$$stage.odb $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/hold_report.tcl \
+			| grep -v '^\[INFO ODB' | tee $(FLOW_WORK)/hold_report_$(FLOW_VARIANT)_$$stage.log || exit 1; \
+	done
+
+# The report must refuse a database whose chains are not stitched yet
+hold-report-bad:
+	! DRU_ODB=$(PLACED) $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/hold_report.tcl > $(FLOW_WORK)/hold-report-bad.log 2>&1
+	grep "FLW-0984" $(FLOW_WORK)/hold-report-bad.log
 
 # Pictures of the placed and the routed layout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

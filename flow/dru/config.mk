@@ -24,9 +24,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Threshold voltages. LVT comes first, so flops, taps and clock buffers are LVT.
-# RVT is loaded only for the clock gate cell that the RTL instantiates and the
-# port driver of the constraints, and stays out of mapping and repair through
-# DONT_USE_CELLS.
+# RVT is loaded for the clock gate cell that the RTL instantiates, the port
+# driver of the constraints and the hold repair's padding buffer, and stays
+# out of mapping and of every other repair through DONT_USE_CELLS.
 export ASAP7_USE_VT = LVT SLVT RVT
 
 # Synthesis
@@ -71,14 +71,17 @@ export MAX_ROUTING_LAYER = M7
 export DRU_SUPPLY_LAYERS = M8 M9
 export LAYER_PARASITICS_FILE = $(DRU_FLOW)/parasitics.tcl
 
-# Clock tree. Scan chains are stitched by location and the SRAM clock pins
-# join the register tree after it is built. Repair runs in the post-tree hook
+# Clock tree. Scan chains are stitched by location before the tree and again
+# by clock leaf after it, and the SRAM clock pins join the register tree after
+# it is built. Repair runs in the post-tree hook
 # against the constraints read again, so that port budgets follow the tree.
 export PRE_CTS_TCL = $(DRU_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(DRU_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DRU_FLOW_SDC = $(DRU_FLOW)/flow.sdc
 export HOLD_SLACK_MARGIN = 5
+# Hold repair pads with RVT BUFx2 (flow/lib/hold.tcl)
+export DRU_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 
 # Global route. The clock is routed on M5 to M7, as its parasitics are
 # estimated on M5 from the tree on. Slew, setup and hold are repaired on the

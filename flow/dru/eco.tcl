@@ -37,7 +37,9 @@ global_route -start_incremental
 # because on one scan input it has added a buffer an iteration without end.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -max_iterations 800 -verbose
+source $::env(DRU_ROOT)/flow/lib/hold.tcl
+dru::repair_hold repair_timing -hold_margin 5 -max_iterations 800 -verbose
+dru::report_hold_buffers "after the ECO's hold repair"
 
 # Legalize the new cells next to the unchanged ones
 detailed_placement

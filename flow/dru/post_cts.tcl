@@ -81,42 +81,54 @@ foreach inst [$block getInsts] {
 }
 puts "Moved $moved leaf buffers to their registers"
 detailed_placement
+
+# Stitch the scan chains again, leaf by leaf
+source $::env(DRU_ROOT)/flow/dru/restitch.tcl
 estimate_parasitics -placement
 report_clock_pin_slew
 
-# Find the registers on port paths, scan ports aside
+# Find the registers on port paths. The scan chains' first and last flops
+# count too, as sign-off times scan_in and scan_out in the functional mode.
 source /opt/signoff/sdc.tcl
 set data_inputs {}
 foreach port [all_inputs] {
-  if {![string match {scan_*} [get_name $port]] && [get_name $port] ne "clk"} {
+  if {[get_name $port] ni {clk scan_en}} {
     lappend data_inputs $port
   }
 }
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match {scan_*} [get_name $port]]} {
-    lappend data_outputs $port
-  }
-}
+set data_outputs [all_outputs]
 set port_registers {}
-foreach cell [concat [sta::get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
-    [sta::get_fanin -to $data_outputs -startpoints_only -only_cells -flat]] {
-  dict set port_registers [get_full_name $cell] 1
+foreach cell [sta::get_fanout -from $data_inputs -endpoints_only -only_cells -flat] {
+  dict set port_registers [get_full_name $cell] input
+}
+foreach cell [sta::get_fanin -to $data_outputs -startpoints_only -only_cells -flat] {
+  dict set port_registers [get_full_name $cell] output
 }
 puts "[dict size $port_registers] registers on port paths"
 
 # Delay each leaf whose port registers arrive well ahead of the mean of all
 # registers at the slow corner, since sign-off allows them 44 ps either way.
 # The delay goes in front of the leaf's driver, a tree buffer or a clock gate.
+# A leaf that launches to an output port is delayed from 20 ps early, since
+# an early launch needs hold padding against the output's zero minimum
+# budget. A leaf of input-port registers alone is delayed only from 35 ps
+# early: an early capture there saves hold padding on every input bit (1,192
+# hold buffers on the input ports in trial H3, with these leaves delayed from
+# 20 ps), and their input paths have over 400 ps of setup slack.
 set delay_cell BUFx4_ASAP7_75t_L
 for {set round 1} {$round <= 3} {incr round} {
   lassign [::clock_arrival::measure core_clk] clock_name register_pins means
   set mean [expr {[dict get $means slow] * 1e12}]
   set leaves {}
+  set launching {}
   dict for {pin corners} $register_pins {
     if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
       set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      dict lappend leaves [[$driver getInst] getName] [expr {[dict get $corners slow] * 1e12}]
+      set leaf [[$driver getInst] getName]
+      dict lappend leaves $leaf [expr {[dict get $corners slow] * 1e12}]
+      if {[dict get $port_registers [get_full_name [get_cells -of_objects $pin]]] eq "output"} {
+        dict set launching $leaf 1
+      }
     }
   }
   set delayed 0
@@ -125,7 +137,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set early [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]
     set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
     lappend spread $early $late
-    if {$early < 20.0 || $late > 5.0} {
+    set threshold [expr {[dict exists $launching $leaf] ? 20.0 : 35.0}]
+    if {$early < $threshold || $late > 5.0} {
       continue
     }
     set leaf_inst [$block findInst $leaf]
@@ -185,6 +198,13 @@ while {[llength $queue] > 0} {
 # every input bit, and shortens the read paths, while the write paths from the
 # port registers have slack to spare. Farther buffers would add more wire
 # delay than they save.
+#
+# Where no buffer within 40 um comes within 10 ps of that (the cost RAMs in
+# run R8 were clocked 5 to 21 ps after the mean, and about 2,000 hold buffers
+# padded their inputs), the pin gets a buffer of its own beside the macro,
+# fed from the buffer within 150 um whose output plus the new buffer's delay
+# comes closest to the aim. The new buffer's delay is measured once placed,
+# and the feeding buffer chosen again if the arrival missed by over 10 ps.
 lassign [::clock_arrival::measure core_clk] clock_name register_pins means
 set target [expr {[dict get $means slow] * 1e12 - 60.0}]
 puts [format "Register mean clock arrival %.1f ps at the slow corner" [expr {$target + 60.0}]]
@@ -195,27 +215,98 @@ foreach tap $taps {
     dict set arrivals $tap [expr {[dict get $arrival core_clk slow] * 1e12}]
   }
 }
-foreach {macro_name old_net} $::dru_macro_clocks {
-  set clock_pin [[$block findInst $macro_name] findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+# The tap within a distance whose arrival plus a delay comes closest to the
+# aim. A far tap feeds only buffers, so that the long wire to the SRAM's own
+# buffer slows no register.
+proc closest_tap {arrivals pin_x pin_y reach delay target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   dict for {tap arrival} $arrivals {
+    if {$reach > 40.0} {
+      set registers 0
+      foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master findMTerm SI] ne "NULL" || [$master isBlock]} {
+          incr registers
+        }
+      }
+      if {$registers > 0} {
+        continue
+      }
+    }
     lassign [$tap getLocation] tap_x tap_y
     set distance [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]
-    if {$distance > 40.0} {
+    if {$distance > $reach} {
       continue
     }
-    set cost [expr {abs($arrival - $target)}]
-    if {$best eq "" || $cost < $best_cost} {
-      lassign [list $tap $cost $arrival $distance] best best_cost best_arrival best_distance
+    set cost [expr {abs($arrival + $delay - $target)}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $tap $cost $arrival $distance]
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 941 "No clock buffer for $macro_name"
+  return $best
+}
+
+proc macro_pin_arrival {macro_name} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $macro_name/clk] vertices] 0] rise]
+  return [expr {[dict get $arrival core_clk slow] * 1e12}]
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set index 0
+foreach {macro_name old_net} $::dru_macro_clocks {
+  set macro [$block findInst $macro_name]
+  set clock_pin [$macro findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best [closest_tap $arrivals $pin_x $pin_y 40.0 0.0 $target]
+  if {$best ne "" && [lindex $best 1] <= 10.0} {
+    lassign $best tap cost arrival distance
+    $clock_pin connect [[$tap findITerm Y] getNet]
+    puts [format "Clocked %s from %s, arriving at %.1f ps, %.1f um away" $macro_name [$tap getName] \
+      $arrival $distance]
+    continue
   }
-  $clock_pin connect [[$best findITerm Y] getNet]
-  puts [format "Clocked %s from %s, arriving at %.1f ps, %.1f um away" $macro_name [$best getName] \
-    $best_arrival $best_distance]
+
+  # A buffer of its own, outside the halo on the macro's pin side
+  set box [$macro getBBox]
+  set halo [expr {11 * $dbu}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set buffer_x [expr {[$box xMin] - $halo - 2 * $dbu}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $halo}]
+  }
+  set name clkbuf_sram_$index
+  incr index
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  set delay 20.0
+  for {set round 1} {$round <= 2} {incr round} {
+    set best [closest_tap $arrivals $buffer_x $pin_y 150.0 $delay $target]
+    if {$best eq ""} {
+      utl::error FLW 941 "No clock buffer for $macro_name"
+    }
+    lassign $best tap cost arrival distance
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [[$tap findITerm Y] getNet]
+    estimate_parasitics -placement
+    set pin_arrival [macro_pin_arrival $macro_name]
+    puts [format "Clocked %s through %s from %s, %.1f um away, tap at %.1f ps, pin at %.1f ps" \
+      $macro_name $name [$tap getName] $distance $arrival $pin_arrival]
+    if {abs($pin_arrival - $target) <= 10.0} {
+      break
+    }
+    set delay [expr {$pin_arrival - $arrival}]
+  }
 }
 estimate_parasitics -placement
 report_clock_skew -digits 1
@@ -223,8 +314,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold
+source $::env(DRU_ROOT)/flow/lib/hold.tcl
 repair_timing_helper -setup
-repair_timing_helper -hold
+dru::repair_hold repair_timing_helper
+dru::report_hold_buffers "after the clock-tree stage"
 
 # Legalize the repair buffers
 detailed_placement
