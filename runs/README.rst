@@ -269,3 +269,13 @@ routed. A run that decided something has its own record.
      - 0
      - 7,440.3
      - `s9_release_signoff.rst <s9_release_signoff.rst>`_
+   * - H1 to H4
+     - a51336b (H4; H1 to H3 with parts of it) on R6's placed database
+     - global route, 4 threads
+     - -1.9 (H4)
+     - -10.4 (H4)
+     - +4.5 (H4)
+     - 0 (H4)
+     - not routed
+     - 7,057.3 (H4, without fill)
+     - `h1_h4_hold_trials.rst <h1_h4_hold_trials.rst>`_
