@@ -80,6 +80,73 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "Moved $moved leaf buffers to their registers"
+
+# Split each leaf whose registers lie far apart. A leaf in the middle of its
+# registers still leaves a long wire to the outliers: in run R10 the weight
+# unit's operand leaf stood among eleven registers and drove two more 80 um
+# away, whose clock-pin slew at TT read 63.7 ps against 60 (57.7 ps in R9).
+# The registers more than 40 um from their leaf buffer move to a copy of it
+# in their own middle, fed from the same net.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL"} {
+    continue
+  }
+  set registers {}
+  set other 0
+  foreach iterm [$output getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst} {
+      continue
+    }
+    if {[[$sink getMaster] findMTerm SI] ne "NULL"} {
+      lappend registers $iterm
+    } else {
+      incr other
+    }
+  }
+  if {$other > 0 || [llength $registers] < 2} {
+    continue
+  }
+  lassign [$inst getLocation] buffer_x buffer_y
+  set far {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    if {abs($sink_x - $buffer_x) + abs($sink_y - $buffer_y) > 40 * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength $registers]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set sum_x [expr {$sum_x + $sink_x}]
+    set sum_y [expr {$sum_y + $sink_y}]
+  }
+  set name clkbuf_split_$split
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "Split [llength $far] of [llength $registers] registers from [$inst getName] to $name"
+  incr split
+}
+puts "Split $split leaves"
 detailed_placement
 
 # Stitch the scan chains again, leaf by leaf
