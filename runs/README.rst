@@ -279,3 +279,23 @@ routed. A run that decided something has its own record.
      - not routed
      - 7,057.3 (H4, without fill)
      - `h1_h4_hold_trials.rst <h1_h4_hold_trials.rst>`_
+   * - R9
+     - 72fd051, clean checkout, 8 threads
+     - ``make signoff`` uninterrupted, 0 of 11 steps failed: ``dru`` and ``dru-eco`` SIGNOFF PASS (release 1.0)
+     - +2.6 (closed), +2.8 (ECO)
+     - 0
+     - +1.8 (closed, FF), +4.3 (ECO, FF)
+     - 0
+     - 0
+     - 7,440.3
+     - `r9_release_1_0.rst <r9_release_1_0.rst>`_
+   * - R10
+     - a51336b, clean checkout, 8 threads
+     - ``make signoff``; ``dru`` SIGNOFF FAIL on the TT clock-pin slew, stopped in the ECO configuration's sign-off
+     - +5.2
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 7,000.0
+     - `r10_clock_slew_miss.rst <r10_clock_slew_miss.rst>`_
