@@ -289,6 +289,16 @@ routed. A run that decided something has its own record.
      - 0
      - 7,440.3
      - `r9_release_1_0.rst <r9_release_1_0.rst>`_
+   * - R9R
+     - 72fd051 on R9's databases
+     - ``signoff run --release`` on ``dru`` and ``dru-eco``: SIGNOFF PASS on both, record 18 of 18
+     - +2.6 (closed), +2.8 (ECO)
+     - 0
+     - +1.8 (closed, FF), +4.3 (ECO, FF)
+     - 0
+     - 0
+     - 7,440.3
+     - `r9_release_1_0.rst <r9_release_1_0.rst>`_
    * - R10
      - a51336b, clean checkout, 8 threads
      - ``make signoff``; ``dru`` SIGNOFF FAIL on the TT clock-pin slew, stopped in the ECO configuration's sign-off

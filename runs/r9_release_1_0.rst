@@ -131,8 +131,19 @@ stay, with their arguments in the test plan.
 Release
 -------
 
-``signoff run --release`` on both configurations ran on R9's databases in the
-run's clone (record R9R in the runs table). Release 1.0 is commit 72fd051.
+Run R9R is ``signoff run signoff/dru.toml --release`` and ``signoff run
+signoff/dru_eco.toml --release``, side by side at 3 cores each, in R9's clone
+on R9's databases, each with an ``--out`` folder of its own:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dru-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They took 2,163 s and 2,188 s. Nothing stands in ``signoff/pending``.
+Release 1.0 is commit 72fd051.
 
 Hold buffers of release 1.0
 ---------------------------
