@@ -3,7 +3,7 @@ JUNEDA-DRU design review
 
 The plan was reviewed before design work by reading and arithmetic against the
 requirements, and a second reading of the plan added cases C1 to C5. Cases L1
-to L6 came from the layout runs. Each row gives the failing case, its severity,
+to L7 came from the layout runs. Each row gives the failing case, its severity,
 the fix and the test or run that covers it. The bench runs are named as in
 ``design.json``.
 
@@ -183,3 +183,11 @@ the fix and the test or run that covers it. The bench runs are named as in
        from an earlier tree buffer within 150 um that feeds no register, so
        that its pin arrives about 60 ps before the mean at SS.
      - ``make hold-report``, trial H3
+   * - L7
+     - A leaf buffer placed in the middle of its registers still drives
+       outliers over a long wire: two weight-unit registers 80 um from their
+       leaf read 63.7 ps of clock-pin slew at TT against 60 (run R10).
+     - high
+     - After the tree, the registers more than 40 um from their leaf buffer
+       move to a copy of it in their own middle, fed from the same net.
+     - run R11 (sign-off's clocks check)
