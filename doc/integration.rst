@@ -116,8 +116,9 @@ low, and must be held low for at least 4 cycles. ``scan_en`` must be 0 in
 functional use, since it also opens every clock gate.
 
 The clock's insertion delay from ``clk`` to the registers, as sign-off read it
-on the final design (run S8), is below. The port budgets count from the mean,
-so balance the chip's clock to ``clk`` against it.
+on the final design of release 1.0 (run R9, equal to S8), is below. The port
+budgets count from the mean, so balance the chip's clock to ``clk`` against
+it.
 
 .. list-table::
    :header-rows: 1
@@ -142,12 +143,13 @@ Supplies
 --------
 
 The supply pins are the M9 straps of the block's M8 and M9 mesh, VDD and VSS.
-Feed them from the chip's bumps or grid above. The block's static drop
-budget is 2% of the supply on each rail. Fed on all its M9 pin shapes, the
-block itself drops 0.89% on VDD and 0.74% on VSS on the workload at TT (run
-S8). The limit is shared with the chip level, since the drops add. The SRAMs'
-power comes from their Liberty views alone, so these figures are estimates. Signals use M2 to M7 only, so you may route over
-the block on M8 and M9 between its straps.
+Feed them from the chip's bumps or grid above. The block's static drop budget
+is 2% of the supply on each rail. Fed on all its M9 pin shapes, the block
+itself drops 0.89% on VDD and 0.74% on VSS on the workload at TT (run R9,
+release 1.0). The limit is shared with the chip level, since the drops add. The
+SRAMs' power comes from their Liberty views alone, so these figures are
+estimates. Signals use M2 to M7 only, so you may route over the block on M8 and
+M9 between its straps.
 
 Hand-off views
 --------------
