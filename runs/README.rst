@@ -309,3 +309,13 @@ routed. A run that decided something has its own record.
      - 0
      - 7,000.0
      - `r10_clock_slew_miss.rst <r10_clock_slew_miss.rst>`_
+   * - R11
+     - 01ce63f, clean checkout, 8 threads
+     - ``make signoff`` uninterrupted, 0 of 12 steps failed: ``dru`` and ``dru-eco`` SIGNOFF PASS (release 1.1)
+     - +5.2 (closed), +5.3 (ECO)
+     - 0
+     - +3.9 (closed, FF), +3.9 (ECO, FF)
+     - 0
+     - 0
+     - 7,001.4
+     - `r11_release_1_1.rst <r11_release_1_1.rst>`_

@@ -2,32 +2,32 @@ name,figure,value
 dru,bench_cycles_per_pixel,8
 dru,bench_lanes,4
 dru,bench_latency_cycles,82
-dru,cell_area_um2,7440.33
+dru,cell_area_um2,7001.45
 dru,core_area_um2,35716.6
 dru,die_area_um2,36131.8
 dru,excepted_endpoints,0
 dru,exceptions,2
-dru,hold_slack_ns,0.00178
+dru,hold_slack_ns,0.003896
 dru,lane_cycles_per_pixel,32
 dru,period_ns,0.889
-dru,power_mw,48.464
-dru,setup_slack_ns,0.002637
+dru,power_mw,48.4343
+dru,setup_slack_ns,0.005231
 dru,synth_cells,46790
 dru,timed_endpoints,26822
-dru,wire_length_um,396031
+dru,wire_length_um,387353
 dru-eco,bench_cycles_per_pixel,8
 dru-eco,bench_lanes,4
 dru-eco,bench_latency_cycles,82
-dru-eco,cell_area_um2,7440.33
+dru-eco,cell_area_um2,7001.45
 dru-eco,core_area_um2,35716.6
 dru-eco,die_area_um2,36131.8
 dru-eco,excepted_endpoints,0
 dru-eco,exceptions,2
-dru-eco,hold_slack_ns,0.002959
+dru-eco,hold_slack_ns,0.003896
 dru-eco,lane_cycles_per_pixel,32
 dru-eco,period_ns,0.889
-dru-eco,power_mw,48.3336
-dru-eco,setup_slack_ns,0.002766
+dru-eco,power_mw,48.2581
+dru-eco,setup_slack_ns,0.005301
 dru-eco,synth_cells,46790
 dru-eco,timed_endpoints,26822
-dru-eco,wire_length_um,396031
+dru-eco,wire_length_um,387353

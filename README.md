@@ -8,9 +8,9 @@ disparity and variance from a base-2 softmax, one pixel every 8 cycles. It is
 one flat ASAP7 macro with an L-shaped outline, one clock at 1.125 GHz, four
 blend lanes and six SRAMs.
 
-![Routed design, run R8](doc/images/routed.png)
+![Routed design, run R11](doc/images/routed.png)
 
-Routed design of run R8, from `make picture`: macros dark blue, flops coloured
+Routed closed design of run R11 (release 1.1), from `make picture`: macros dark blue, flops coloured
 by unit (weight green, blend blue, softmax cyan, regression magenta, linebuf
 orange, configuration purple, cost skid red), other cells grey. The notch at
 the north-east corner is free for the matcher's cost SRAM.
@@ -21,45 +21,71 @@ of 36,132 um2. The design handed over is the Vt-recovery ECO of the closed
 database. Its hand-off views are described in the integration notes.
 
 The closed design (configuration `dru`) and its Vt-recovery ECO (`dru-eco`) are
-**signed off** in release 1.0: run R9, one uninterrupted `make signoff` from a
-clean checkout of commit 72fd051 at 8 threads, gave SIGNOFF PASS for both
-configurations and ended with 0 of 11 steps failed (2 h 12 min). Its figures
-equal those of run S8 on R8, which had reused R6's stages, so the flow repeats
-exactly at its pinned thread count.
+**signed off** in release 1.1: run R11, one uninterrupted `make signoff` from a
+clean checkout of commit 01ce63f at 8 threads, gave SIGNOFF PASS for both
+configurations and ended with 0 of 12 steps failed (2 h 6 min). Release 1.1
+spends 2,129 hold buffers in the closed database where release 1.0 spent
+8,178, by scan chains stitched again by clock leaf, clock buffers of their
+own for the cost RAMs and RVT padding (records H1 to H4, R10 and R11).
 
 ## Releases
 
 | Release | Commit | Run | Contents |
 |---|---|---|---|
-| 1.0 | 72fd051 | R9 (`signoff --release` on R9's databases: R9R) | the closed design and its Vt-recovery ECO, both signed off; views from the ECO's database |
+| 1.0 | 72fd051 | R9, uninterrupted `make signoff` from a clean checkout; `signoff --release` on its databases: R9R | the closed design and its Vt-recovery ECO, both signed off; views from the ECO's database |
+| 1.1 | 01ce63f | R11, uninterrupted `make signoff` from a clean checkout | release 1.0 with the hold buffers recovered: 2,129 instead of 8,178, standard-cell area 7,001.4 instead of 7,440.3 um2; RTL, testbench, outline, pins and limits unchanged |
 
-Commits after 72fd051 change the flow for the hold-buffer recovery of the next
-release (records H1 to H4, R10 and R11) and the records and documents; release
-1.0 stays buildable at its commit with the command below.
+Each release builds at its commit with the command under "Using the
+repository". Commits after 01ce63f change only records and documents.
+
+| Figure | Release 1.0 (R9) | Release 1.1 (R11) |
+|---|---|---|
+| Hold buffers after the clock-tree stage | 7,424 | 1,844 |
+| Hold buffers after global route | 8,027 | 1,999 |
+| Hold buffers after the ECO | 8,178 | 2,129 |
+| Hold buffers in the final closed database | 8,178 | 2,129 |
+| Placed cells (counted as the Vt mix counts them) | 56,783 | 50,752 |
+| Standard-cell area | 7,440.3 um2 | 7,001.4 um2 |
+| Utilization (sign-off, cells and macros over the core) | 49.4% | 48.2% |
+| Setup at SS, closed design | +2.6 ps | +5.2 ps |
+| Hold at FF (worst over all corners), closed design | +1.8 ps (+1.8) | +3.9 ps (+3.9) |
+| Setup at SS, after the Vt-recovery ECO | +2.8 ps | +5.3 ps |
+| Hold at FF (worst over all corners), after the Vt-recovery ECO | +4.3 ps (+3.0) | +3.9 ps (+3.9) |
+| Clock-pin slew at TT | 57.68 ps | 56.44 ps |
+| Port registers from their mean, SS, TT, FF | 38.8, 31.9, 27.7 ps | 38.5, 32.4, 29.2 ps |
+| Power on the workload, closed design | 48.46 mW | 48.43 mW |
+| Power on the workload, after the ECO | 48.33 mW | 48.26 mW |
+| Standard-cell leakage at TT, closed design | 102.52 uW | 96.73 uW |
+| Standard-cell leakage at TT, after the ECO | 89.56 uW | 85.45 uW |
+| Vt mix of the closed design, SLVT and RVT | 7.5%, 0.1% | 8.3%, 4.4% |
+| Vt mix after the ECO, SLVT and RVT | 7.1%, 31.0% | 7.8%, 31.0% |
 
 ## Targets and results
 
+Figures of release 1.1 (run R11); those of release 1.0 are in the table above
+and in record R9.
+
 | Target (the specification's) | Closed design | After the Vt-recovery ECO | Source |
 |---|---|---|---|
-| Core clock 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, with 5% OCV | setup +2.6 ps, worst of 13,363 endpoints | setup +2.8 ps | run R9, both configurations |
-| Hold at FF, 0.77 V, 0 C | +1.8 ps | +4.3 ps (worst over all corners +3.0 ps at SS) | run R9, both configurations |
-| Sustained throughput: one pixel per 32/lanes cycles | 8.000 cycles per pixel at 4 lanes | unchanged, logic frozen | bench, run R9 |
-| Latency, guide beat to its last result: at most 96 cycles | 82 cycles, worst over all runs | unchanged, logic frozen | bench, run R9 |
-| About 50,000 placed cells | 46,790 synthesized; 56,783 placed standard cells with the clock tree and repair buffers, counted as the Vt mix counts them (without the 2,462 tap cells, fill, decap and SRAMs) | 56,783 | run R9, `make vt-mix` |
-| Starting utilization 54% | 53.8% over the L core of 29,935 um2 | unchanged placement | `make check-floorplan`, run R9 |
-| Outline fixed at freeze: die bounding box at most 36,132 um2 | 36,131.8 um2 | unchanged outline | run R9 (goals) |
-| SLVT at most 25% of cells | 7.5% (LVT 92.4%, RVT 0.1%) | 7.1% (LVT 61.9%) | `make vt-mix`, `make vt-eco-report`, run R9 |
-| RVT at least 30% after the ECO | | 31.0% (17,603 of 56,783 cells) | `make vt-eco-report`, run R9 |
-| Static IR drop within 2% per rail | VDD 0.89%, VSS 0.74% | VDD 0.89%, VSS 0.73% | run R9, both configurations |
-| Clock-pin slew at most 60 ps at TT | 57.7 ps | 57.7 ps, unchanged clock tree | run R9, both configurations |
-| Port registers within 5% of the period (44.45 ps) of their mean | 38.8 ps at SS, 31.9 at TT, 27.7 at FF | unchanged clock tree | run R9, both configurations |
-| No overflow, no routing violations | 0 overflow, 0 router violations; routing check passes | unchanged wires (frozen check) | run R9 |
-| DRC and LVS | pass (no class beyond a stock block's) | pass | run R9, both configurations |
-| Signal routing on M1 to M7, M8 and M9 for power | signal wires on M1 to M7 (M1 for pin access), supply grid on M1 to M3 and M5 to M9, supply pins on M9 | unchanged wires | `make check-floorplan`, run R9 |
-| Standard-cell leakage at TT, 0.7 V, 25 C, before and after the ECO (information) | 102.52 uW (SRAMs 773.40 uW, estimate) | 89.56 uW, -12.6% (SRAMs unchanged) | `make vt-eco-report`, run R9 |
+| Core clock 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, with 5% OCV | setup +5.2 ps, worst of 13,363 endpoints | setup +5.3 ps | run R11, both configurations |
+| Hold at FF, 0.77 V, 0 C | +3.9 ps | +3.9 ps | run R11, both configurations |
+| Sustained throughput: one pixel per 32/lanes cycles | 8.000 cycles per pixel at 4 lanes | unchanged, logic frozen | bench, run R11 |
+| Latency, guide beat to its last result: at most 96 cycles | 82 cycles, worst over all runs | unchanged, logic frozen | bench, run R11 |
+| About 50,000 placed cells | 46,790 synthesized; 50,752 placed standard cells with the clock tree and repair buffers, counted as the Vt mix counts them (without the 2,462 tap cells, fill, decap and SRAMs) | 50,752 | run R11, `make vt-mix` |
+| Starting utilization 54% | 53.8% over the L core of 29,935 um2 | unchanged placement | `make check-floorplan`, run R11 |
+| Outline fixed at freeze: die bounding box at most 36,132 um2 | 36,131.8 um2 | unchanged outline | run R11 (goals) |
+| SLVT at most 25% of cells | 8.3% (LVT 87.3%, RVT 4.4%, the hold buffers) | 7.8% (LVT 61.2%) | `make vt-mix`, `make vt-eco-report`, run R11 |
+| RVT at least 30% after the ECO | | 31.0% (15,734 of 50,752 cells) | `make vt-eco-report`, run R11 |
+| Static IR drop within 2% per rail | VDD 0.89%, VSS 0.73% | VDD 0.89%, VSS 0.73% | run R11, both configurations |
+| Clock-pin slew at most 60 ps at TT | 56.4 ps | 56.4 ps, unchanged clock tree | run R11, both configurations |
+| Port registers within 5% of the period (44.45 ps) of their mean | 38.5 ps at SS, 32.4 at TT, 29.2 at FF | unchanged clock tree | run R11, both configurations |
+| No overflow, no routing violations | 0 overflow, 0 router violations; routing check passes | unchanged wires (frozen check) | run R11 |
+| DRC and LVS | pass (no class beyond a stock block's) | pass | run R11, both configurations |
+| Signal routing on M1 to M7, M8 and M9 for power | signal wires on M1 to M7 (M1 for pin access), supply grid on M1 to M3 and M5 to M9, supply pins on M9 | unchanged wires | `make check-floorplan`, run R11 |
+| Standard-cell leakage at TT, 0.7 V, 25 C, before and after the ECO (information) | 96.73 uW (SRAMs 773.40 uW, estimate) | 85.45 uW, -11.7% (SRAMs unchanged) | `make vt-eco-report`, run R11 |
 
 Runs are listed in [runs/README.rst](runs/README.rst), and the sign-off
-figures of R9 (equal to S8's) are recorded in `runs/signoff.csv`.
+figures of R11 are recorded in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -76,8 +102,11 @@ Closed:
   since CI does not route.
 - The flow to GDS: the L outline, macros and pins by query, the M1 to M9
   supply grid, scan swap and stitching (eight chains of 771 or 772 flops), the
-  clock tree with the SRAM clock pins on the register tree, leaf buffers moved
-  to their registers and early port-register leaves delayed (record C3),
+  clock tree with the SRAM clock pins on the register tree (the cost RAMs
+  through clock buffers of their own), leaf buffers moved to their registers
+  and split from far registers, early port-register leaves delayed (records
+  C3, H1 to H4, R10), the scan chains stitched again by clock leaf, hold
+  repair padding with RVT BUFx2,
   repair at global route, detailed routing, the ECO on the extracted routed
   database, and a stage of threshold-voltage swaps that closes what the new
   routes moved (records E2, R7).
@@ -87,27 +116,24 @@ Closed:
 - The project's own checks: scan shift through every chain, the four-state
   reset simulation, the floorplan, notch and utilization check, the Vt-mix and
   leakage script with the ECO's RVT floor, and the LEF check, each seen to fail
-  on a bad input.
+  on a bad input; and the hold-buffer report, which stops on a database whose
+  chains are not stitched.
 - Hand-off views of the ECO's database with `make views`: GDS, the LEF
   abstract of the L, Liberty at SS and FF, the netlist, SPEF, SDC of both
   modes and the Vt-mix and leakage report.
 
 Open:
-- Release 1.1, the hold-buffer recovery: hold repair spends 8,178 buffers in
-  release 1.0's closed database. The scan chains stitched again by clock
-  leaf, the cost RAMs' own clock buffers and RVT padding cut them to 1,968 at
-  global route (trials H1 to H4); run R10 with these scripts missed the TT
-  clock-pin slew on two registers far from their leaf (63.7 ps), which the
-  clock-tree hook now splits off (record R10), and run R11 is the next
-  uninterrupted run. The figures of release 1.0 in this README stand until a
-  run of release 1.1 passes.
+- Hold buffers left in release 1.1: about 1,000 on the input ports, which
+  the zero minimum budget and the clock tree's OCV call for, and about 480 on
+  scan hops between leaves (records H1 to H4, R11). `signoff --release` has
+  run on release 1.0's databases (R9R), not yet on release 1.1's.
 - Routing only the changed nets after the ECO's repair: the cause is found
   (the extraction in the same session rewrites the routed wires, record E3)
   and a fix was shown on R3's database, but the flow still routes every net
   again after the repair.
 - In release 1.0 the port-register set of the clock-tree hook leaves out the
   scan chains' first and last flops, which the swap stage after the ECO
-  counts (record R6); the flow after 72fd051 counts them. Hold repair after
+  counts (record R6); release 1.1 counts them in the hook too. Hold repair after
   global routing keeps its cap of 800 iterations as a guard; it converged in
   about 560 in R6 and R9.
 - Mutants that no legal port sequence can show stay alive, with their
@@ -120,10 +146,11 @@ Open:
   72fd051 built, the draw changed: 17 was set aside and 34
   (`beat_slot_b == slot` stuck at 1 in `u_linebuf.g_cost_ram[0].read_here`)
   survived. It has no argument yet, and the testbench is locked, so no test
-  was added for it.
-- In release 1.0 the clock-pin slew at TT (57.7 ps, on two weight-unit
-  registers 80 um from their leaf buffer, record R10) and the setup slack
-  (+2.6 ps) pass with little margin.
+  was added for it. R11's draw was R9's again, and 34 was not drawn.
+- The clock-pin slew at TT passes with little margin: 56.4 ps in release
+  1.1, 57.7 ps in release 1.0 (on two weight-unit registers 80 um from their
+  leaf buffer, which release 1.1 splits off, record R10). Setup passes at
+  +5.2 ps in release 1.1 and +2.6 ps in release 1.0.
 - The timing views carry no OCV and no shift mode, and every figure that
   rests on the typical-only SRAM views is an estimate (integration notes).
 
