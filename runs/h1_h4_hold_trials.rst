@@ -196,4 +196,5 @@ The scan hops left with hold buffers are those at leaf boundaries, 247 of
 579. Ordering the groups by arrival along each chain would remove more, but
 at the cost of the short scan wires; it was not tried.
 
-Release 1.1's figures come from the uninterrupted run R10 with H4's scripts.
+Run R10 took H4's scripts to sign-off and missed the TT clock-pin slew (record
+R10); release 1.1's figures come from run R11.
