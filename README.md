@@ -10,10 +10,11 @@ blend lanes and six SRAMs.
 
 ![Routed design, run R11](doc/images/routed.png)
 
-Routed closed design of run R11 (release 1.1), from `make picture`: macros dark blue, flops coloured
-by unit (weight green, blend blue, softmax cyan, regression magenta, linebuf
-orange, configuration purple, cost skid red), other cells grey. The notch at
-the north-east corner is free for the matcher's cost SRAM.
+Routed closed design of run R11 (release 1.1), from `make picture`: macros dark
+blue, flops coloured by unit (weight green, blend blue, softmax cyan,
+regression magenta, linebuf orange, configuration purple, cost skid red), other
+cells grey. The notch at the north-east corner is free for the matcher's cost
+SRAM.
 
 The RTL is frozen at commit d750f68, and the outline at 224.910 x 160.650 um
 with a notch of 89.964 x 64.260 um from (134.946, 96.390), a die bounding box
