@@ -151,6 +151,21 @@ before anything reads it.
        read, so only the macros' pins in otherwise idle cycles change. The
        sign-off command sets such a mutant aside when its analysis finishes
        within its time limit, and otherwise reports it as a survivor.
+   * - all 34
+     - ``beat_slot_b == slot`` is stuck at 1 in
+       ``u_linebuf.g_cost_ram[0].read_here`` (``rtl/dru_linebuf.sv`` line
+       338)
+     - Cost macro 0 is then read at every read request, also when neither of
+       the beat's slots B and D is 0. The same request loads
+       ``read_select_b`` and ``read_select_d`` with those slots, and with
+       ``scan_en`` at 0 they keep them until the next beat's request. In the
+       cycle after the extra read, which is the only cycle in which the SRAM
+       models return its word, neither select points at macro 0, so the
+       blend captures the words of the beat's own slots as in the design. A
+       beat that uses slot 0 reads it in its own request. When slot 0 is
+       filling, the write takes place as in the design, because the address
+       and the write pin follow ``write_here`` alone. As for control 101, only
+       the pins of macro 0 in otherwise idle cycles change.
 
 Control mutant 106, in which the reset of ``u_linebuf.read_delay`` is
 inverted, reads the cost words 14 cycles early, so the blend captures them 15

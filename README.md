@@ -146,8 +146,8 @@ Open:
   S6 and R9 and surviving in S8). In R10, whose netlist the flow after
   72fd051 built, the draw changed: 17 was set aside and 34
   (`beat_slot_b == slot` stuck at 1 in `u_linebuf.g_cost_ram[0].read_here`)
-  survived. It has no argument yet, and the testbench is locked, so no test
-  was added for it. R11's draw was R9's again, and 34 was not drawn.
+  survived. No legal port sequence shows it either, and the test plan gives
+  the argument. R11's draw was R9's again, and 34 was not drawn.
 - The clock-pin slew at TT passes with little margin: 56.4 ps in release
   1.1, 57.7 ps in release 1.0 (on two weight-unit registers 80 um from their
   leaf buffer, which release 1.1 splits off, record R10). Setup passes at
