@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all cases sim ci check signoff-ci early clean help picture vt-mix vt-mix-bad signoff
+.PHONY: all cases sim ci check signoff-ci spare-report-placed early clean help picture vt-mix vt-mix-bad signoff
 
 all: place
 
@@ -30,7 +30,11 @@ cases:
 signoff-ci:
 	signoff run signoff/dru.toml --only lock,design,bench,coverage,mutants
 
-CI_STEPS = signoff-ci ci-place early check-floorplan check-floorplan-bad check-place-bad hold-report-bad four-state four-state-bad
+CI_STEPS = signoff-ci ci-place early check-floorplan check-floorplan-bad check-place-bad hold-report-bad spare-report-placed spare-report-bad four-state four-state-bad
+
+# The spare stage's report on the globally placed database
+spare-report-placed:
+	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(PLACED)
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -84,5 +88,7 @@ signoff: gds
 		VT_SIGNOFF_ECO=build/signoff/dru-eco/report.json || failed=$$((failed + 1)); \
 	$(SIGNOFF_MAKE) views || failed=$$((failed + 1)); \
 	$(SIGNOFF_MAKE) hold-report || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 12 steps failed"; \
+	$(SIGNOFF_MAKE) spare-report SPARE_ODB=$(SIGNOFF_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
+	$(SIGNOFF_MAKE) spare-report SPARE_ODB=$(ECO_RESULTS)/6_final.odb FLOW_VARIANT=eco || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 14 steps failed"; \
 	test $$failed -eq 0

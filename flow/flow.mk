@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place cts route eco eco-swap gds scan-chains hold-report hold-report-bad layout-pictures ci-place check-place check-place-bad early check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan place cts route eco eco-swap gds scan-chains hold-report hold-report-bad spare-report spare-report-bad layout-pictures ci-place check-place check-place-bad early check-floorplan check-floorplan-bad flow-clean
 
 synth:
 	$(ORFS) synth
@@ -101,6 +101,27 @@ hold-report-bad:
 	! DRU_ODB=$(PLACED) $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/hold_report.tcl > $(FLOW_WORK)/hold-report-bad.log 2>&1
 	grep "FLW-0984" $(FLOW_WORK)/hold-report-bad.log
 
+# Spare cells of a database by kind and cluster, and their reach from every
+# register, with the settings of the spare stage
+SPARE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+config_value = $(shell sed -n 's/^export $(1) = //p' $(FLOW_ROOT)/flow/dru/config.mk)
+SPARE_RUN = DRU_SPARE_REACH=$(call config_value,DRU_SPARE_REACH) DRU_SPARE_EDGE=$(call config_value,DRU_SPARE_EDGE) \
+	MACRO_PLACE_HALO='$(call config_value,MACRO_PLACE_HALO)' $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/spare_report.tcl
+spare-report:
+	mkdir -p $(FLOW_WORK)
+	set -o pipefail; DRU_ODB=$(SPARE_ODB) $(SPARE_RUN) | grep -v '^\[INFO ODB' \
+		| tee $(FLOW_WORK)/spare_report_$(FLOW_VARIANT)_$(basename $(notdir $(SPARE_ODB))).log
+
+# The report must refuse a removed cluster, an untied input, a spare free for
+# repair and one in a macro's halo
+spare-report-bad:
+	DRU_ODB=$(PLACED) DRU_BROKEN_ODB=$(FLOW_WORK)/spare-broken.odb $(OPENROAD_RUN) $(FLOW_ROOT)/tests/cases/spare_broken.tcl
+	! DRU_ODB=$(FLOW_WORK)/spare-broken.odb $(SPARE_RUN) > $(FLOW_WORK)/spare-report-bad.log 2>&1
+	grep "^FAIL spare_[0-9]*_NAND2x1_0/A is not tied by a tie cell of its cluster" $(FLOW_WORK)/spare-report-bad.log
+	grep "^FAIL spare_[0-9]*_NAND2x1_1 is not dont_touch" $(FLOW_WORK)/spare-report-bad.log
+	grep "^FAIL spare_[0-9]*_NAND2x1_2 lies in the halo of " $(FLOW_WORK)/spare-report-bad.log
+	grep "^FAIL register .* um from the nearest cluster, over 25 um" $(FLOW_WORK)/spare-report-bad.log
+
 # Pictures of the placed and the routed layout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -142,6 +163,7 @@ check-place-bad:
 	grep "^FAIL func: [0-9]* unconstrained endpoints" $(FLOW_WORK)/place-bad.log
 	grep "^FAIL macro .* lies outside the L core" $(FLOW_WORK)/place-bad.log
 	grep "^FAIL VSS has no block pins" $(FLOW_WORK)/place-bad.log
+	grep "^FAIL func: 1 unclocked registers" $(FLOW_WORK)/place-bad.log
 
 early:
 	cd $(FLOW_ROOT) && signoff run signoff/dru.toml --early $(PLACED)

@@ -64,8 +64,11 @@ proc walk_back {iterm} {
 # Scan hops
 set hops {same 0 other 0 port 0 same_padded 0 other_padded 0 port_padded 0 hold_buffers 0}
 set ends {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[[$inst getMaster] findMTerm SI] ne "NULL"} {
     lappend ends [$inst findITerm SI]
   } elseif {[string match scan_output_* [$inst getName]]} {
     lappend ends [$inst findITerm A]
@@ -100,6 +103,7 @@ foreach end $ends {
 if {$flops == 0 || $outputs != 8} {
   utl::error FLW 984 "$flops scan flops and $outputs scan output buffers, not a stitched database"
 }
+puts "Spare flops, on no chain and left out of the hops: $spare_flops"
 puts [format "Scan hops between flops: %d, same clock net %d (%d with hold buffers), other clock net %d (%d with hold buffers)" \
   [expr {[dict get $hops same] + [dict get $hops other]}] [dict get $hops same] [dict get $hops same_padded] \
   [dict get $hops other] [dict get $hops other_padded]]

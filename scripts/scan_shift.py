@@ -18,6 +18,7 @@ LIBERTY_VTS = ("LVT", "SLVT", "RVT")
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"spare_\d+_\w+")
 
 # Write the netlist without cells that have no signal pins (taps, fill, decaps)
 WRITE_NETLIST_TCL = """\
@@ -277,6 +278,10 @@ def main():
     outputs = port_directions([cells] + MODELS)
     traces = trace_chains(ports, instances, outputs, args.chains)
     scan_flops = {name for name, (cell, pins) in instances.items() if "SI" in pins and "QN" in pins}
+
+    # Spare flops keep their clock and scan input tied until a fix uses them
+    spares = {name for name, (cell, pins) in instances.items() if SPARE.fullmatch(name) and cell.startswith("SDF")}
+    scan_flops -= spares
     owners = {}
     for trace in traces:
         for flop in trace["flops"]:
@@ -285,6 +290,9 @@ def main():
     shared = sorted(flop for flop, chains in owners.items() if len(chains) > 1)
 
     say(f"{len(instances)} cells, {len(scan_flops)} scan flops")
+    if spares:
+        say(f"{len(spares)} unscanned spare flops ({SPARE.pattern}), clock and scan input tied, "
+            f"for example {sorted(spares)[0]}")
     say("chain  flops  buffers  inverters  parity    trace")
     for trace in traces:
         parity = "inverted" if trace["invert"] else "true"

@@ -11,12 +11,16 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. flow lib vt.tcl]
 array set count {L 0 SL 0 R 0}
 set total 0
+set spares 0
 set unknown {}
 set masters {}
 foreach inst [$block getInsts] {
   set vt [dru::cell_vt $inst]
   if {$vt eq ""} {
     continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
   }
   set name [[$inst getMaster] getName]
   if {$vt eq "?"} {
@@ -35,6 +39,8 @@ foreach vt {SL L R} {
   set share($vt) [expr {100.0 * $count($vt) / $total}]
   puts [format "vt %-3s %6d cells %5.1f%%" $vt $count($vt) $share($vt)]
 }
+puts "counted cells: $total, of which $spares are spare and tie cells (spare_*)"
+
 
 # Leakage at TT, 0.7 V, 25 C, standard cells only
 set directory $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -32,9 +32,31 @@ foreach line [split $messages "\n"] {
 # would look unclocked here, though sign-off times them
 unset_case_analysis [get_ports scan_en]
 tee -variable report {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops}
+
+# Set the spare flops apart from the unclocked registers. Their clock pins
+# stay tied low until a fix joins one to its leaf.
+set unclocked 0
+set spare_flops 0
+set listing 0
+foreach line [split $report "\n"] {
+  if {[regexp {(\d+) unclocked register} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[regexp {^spare_\d+_\w+/CLK$} $pin]} {
+      incr spare_flops
+    } else {
+      incr unclocked
+    }
+  } else {
+    set listing 0
+  }
+}
+puts "$mode: $spare_flops spare flops with their clock pins tied, left out of the unclocked registers"
+if {$unclocked > 0} {
+  lappend failures "$mode: $unclocked unclocked registers"
+}
 foreach {pattern what} {
   {(\d+) unconstrained endpoint} "unconstrained endpoints"
-  {(\d+) unclocked register} "unclocked registers"
   {(\d+) combinational loop} "combinational loops"
   {(\d+) register/latch pins? with multiple clocks} "registers with several clocks"
 } {

@@ -62,6 +62,17 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(DRU_FLOW)/place.tcl
+
+# Spare cells, placed after global placement in clusters within reach of
+# every register and kept from repair
+export POST_GLOBAL_PLACE_TCL = $(DRU_FLOW)/spares.tcl
+export DRU_SPARE_CELLS = NAND2x1:3 NOR2x1:3 INVx1:3 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x2:1 XNOR2x2:1 AO22x1:1 BUFx6f:1 SDFHx1:3
+export DRU_SPARE_VT = R
+export DRU_SPARE_REACH = 25
+export DRU_SPARE_MARGIN = 3
+export DRU_SPARE_PITCH = 32
+export DRU_SPARE_EDGE = 5
+export DRU_SPARE_ROW_WIDTH = 3.0
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

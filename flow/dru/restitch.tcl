@@ -17,7 +17,7 @@ set chains 8
 set groups [dict create]
 set total 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]

@@ -6,10 +6,11 @@ set dbu [$block getDbUnitsPerMicron]
 set chains 8
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 
-# Collect the scan flops by the center of their cells
+# Collect the scan flops by the center of their cells, leaving out the spare
+# flops, whose clock and scan input stay tied until a fix uses them
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

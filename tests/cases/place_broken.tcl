@@ -1,4 +1,4 @@
-# Break a placed database for the placement gate: a macro in the notch and no VSS pins
+# Break a placed database for the placement gate
 
 read_db $::env(DRU_ODB)
 set block [ord::get_db_block]
@@ -11,6 +11,15 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {[$die xMax] - [[$inst getMaster] getWidth]}] [expr {[$die yMax] - [[$inst getMaster] getHeight]}]
     $inst setPlacementStatus FIRM
     puts "Moved [$inst getName] into the notch"
+    break
+  }
+}
+
+# Take the clock off one register that is no spare
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    puts "Unclocked [$inst getName]"
     break
   }
 }
