@@ -42,14 +42,16 @@ ci: $(CI_STEPS)
 clean:
 	rm -rf build/*
 
-# layout picture of a database, for the README
+# layout picture of a database, for the README; PICTURE_ARGS='--spares 25'
+# marks the spare clusters and their reach
 PICTURE_ODB ?= build/flow/results/asap7/dru/base/3_place.odb
 PICTURE_PNG ?= doc/images/placed.png
+PICTURE_ARGS ?=
 
 picture:
 	mkdir -p build/picture
 	DRU_ODB=$(PICTURE_ODB) DRU_DUMP=build/picture/layout.tsv openroad -no_init -no_splash -exit scripts/layout_dump.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py --dump build/picture/layout.tsv --out $(PICTURE_PNG)
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py --dump build/picture/layout.tsv --out $(PICTURE_PNG) $(PICTURE_ARGS)
 
 # Vt mix and standard-cell leakage at TT of a database
 VT_ODB ?= build/flow/results/asap7/dru/base/6_final.odb

@@ -3,7 +3,7 @@ JUNEDA-DRU design review
 
 The plan was reviewed before design work by reading and arithmetic against the
 requirements, and a second reading of the plan added cases C1 to C5. Cases L1
-to L7 came from the layout runs. Each row gives the failing case, its severity,
+to L7 came from the layout runs, and L8 from the hand-off. Each row gives the failing case, its severity,
 the fix and the test or run that covers it. The bench runs are named as in
 ``design.json``.
 
@@ -191,3 +191,14 @@ the fix and the test or run that covers it. The bench runs are named as in
      - After the tree, the registers more than 40 um from their leaf buffer
        move to a copy of it in their own middle, fed from the same net.
      - run R11 (sign-off's clocks check)
+   * - L8
+     - A logic fix found after the base layers are fixed needs a new
+       placement, tree and route, because the block carries no spare cells.
+     - medium
+     - After global placement, 25 clusters of spare gates and flops are
+       placed so that every register lies within 25 um of one, with their
+       inputs tied low, outputs open and the cells kept from repair. A fix
+       then rewires spares in metal alone.
+     - ``make spare-report`` on the final databases of the release run
+       (kinds, clusters, the largest distance from a register to a cluster),
+       ``make spare-report-bad``

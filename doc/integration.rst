@@ -151,6 +151,59 @@ SRAMs' power comes from their Liberty views alone, so these figures are
 estimates. Signals use M2 to M7 only, so you may route over the block on M8 and
 M9 between its straps.
 
+Spare cells
+-----------
+
+The block carries spare cells for a logic fix made in metal alone. They stand
+in 25 clusters spread over the standard-cell area of the L, outside the
+notch, the macros' halos and a 5 um band along the core's edges, so that
+every register lies within 25 um of a cluster. Each cluster holds the
+following RVT cells, named ``spare_NN_KIND_I``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 3 each
+     - the netlist's commonest gates
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or and or-and functions in one stage
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - comparators and parity
+   * - ``AO22x1``
+     - 1
+     - a 2-to-1 select, with an inverter on the select
+   * - ``BUFx6f``
+     - 1
+     - a wire of up to 50 um
+   * - ``SDFHx1``
+     - 3
+     - a register, of the scan flop's kind
+
+Every input of a cluster's row is tied low by that row's ``TIELOx1``
+(``spare_NN_tie_R`` on net ``spare_NN_low_R``), and every output is open. The
+spare cells and the tie nets are ``dont_touch``, so that the flow's repair
+neither uses, resizes nor removes them. Clear the flag on each cell and net
+that a fix rewires before you edit them. The spares are RVT because they leak
+for the whole life of the part and are rarely used; a fix on a path with less
+slack than an RVT gate needs calls for a new placement anyway.
+
+A spare flop's clock pin, scan input and scan enable are tied low, and the
+flop is on no scan chain. To use one, take its clock pin off the tie net and
+join it to the net of the nearest clock leaf buffer whose registers lie
+within 40 um of the buffer, so that the clock-pin slew stays under 60 ps at
+TT. Join its scan enable to the net of ``scan_en``. Then put it in the chain
+of that leaf between two of its flops: its scan input takes the first flop's
+QN, and the second flop's scan input takes the spare's QN. The chain then has
+one flop and one inversion more, so the shift patterns change and
+``make scan-shift`` must pass again. ``make spare-report`` lists what is left
+by kind and cluster.
+
 Hand-off views
 --------------
 

@@ -20,8 +20,11 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
   set name [$inst getName]
+  set unit [lindex [split $name .] 0]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[regexp {^(spare_[0-9]+)_} $name -> unit]} {
+    set kind spare
   } elseif {[string match TAPCELL* [$master getName]] || [string match *FILLER* [$master getName]] || [string match *DECAP* [$master getName]]} {
     continue
   } elseif {[$master isSequential]} {
@@ -29,7 +32,6 @@ foreach inst [$block getInsts] {
   } else {
     set kind cell
   }
-  set unit [lindex [split $name .] 0]
   puts $out [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $kind $unit [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
 }
 

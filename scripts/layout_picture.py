@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--dump", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=720)
+parser.add_argument("--spares", type=float, metavar="REACH",
+                    help="mark the spare clusters, each with a circle of this radius in um")
 args = parser.parse_args()
 
 # Layers and colours
@@ -16,10 +18,10 @@ colours = {
     "row": 0xeeeeee, "cell": 0xb0b0b0, "macro": 0x404a78, "pin": 0xd00000,
     "u_cost_skid": 0xe6194b, "u_config": 0x911eb4, "u_linebuf": 0xf58231,
     "u_weight": 0x3cb44b, "u_blend": 0x4363d8, "u_softmax": 0x42d4f4,
-    "u_regress": 0xf032e6, "reset": 0x000000,
+    "u_regress": 0xf032e6, "reset": 0x000000, "reach": 0x208020, "spare": 0x000000,
 }
 order = ["row", "cell", "u_cost_skid", "u_config", "u_linebuf", "u_weight",
-         "u_blend", "u_softmax", "u_regress", "reset", "macro", "pin"]
+         "u_blend", "u_softmax", "u_regress", "reset", "macro", "pin", "reach", "spare"]
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("dru")
@@ -28,6 +30,7 @@ layer_of = {name: layout.layer(number, 0) for number, name in enumerate(order, 1
 # Shapes from the dump
 print(f"reading {args.dump}")
 die = None
+clusters = {}
 with open(args.dump) as dump:
     for line in dump:
         kind, name, x0, y0, x1, y1 = line.rstrip("\n").split("\t")
@@ -37,7 +40,22 @@ with open(args.dump) as dump:
             continue
         if kind == "flop":
             kind = name if name in layer_of else "cell"
+        if kind == "spare":
+            clusters[name] = clusters[name] + box if name in clusters else box
+            if args.spares:
+                continue
+            kind = "cell"
         top.shapes(layer_of[kind]).insert(box)
+
+# Mark each spare cluster and the circle it serves
+if args.spares:
+    print(f"marking {len(clusters)} spare clusters")
+    for box in clusters.values():
+        top.shapes(layer_of["spare"]).insert(box.enlarged(1.5, 1.5))
+        reach = db.DBox(box.center().x - args.spares, box.center().y - args.spares,
+                        box.center().x + args.spares, box.center().y + args.spares)
+        circle = db.DPolygon.ellipse(reach, 96)
+        top.shapes(layer_of["reach"]).insert(db.DPath(list(circle.each_point_hull()) + [circle.point_hull(0)], 0.4))
 
 # Render
 view = lay.LayoutView()
