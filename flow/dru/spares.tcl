@@ -86,12 +86,14 @@ set cluster_rows [expr {$row + 1}]
 set cluster_width $limit
 
 # A cluster fits where every row it spans has one segment around it, and it
-# keeps DRU_SPARE_EDGE from the L core's edges, where the port registers lie
+# keeps DRU_SPARE_EDGE from the L core's edges, where the port registers lie.
+# The band is widened by DRU_SPARE_MARGIN here, because legalization moved a
+# tie cell of a cluster placed at its edge one row into it (run R12).
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set notch_x [expr {round(0.6 * [$die xMax]) - [$core xMin]}]
 set notch_y [expr {round(0.6 * [$die yMax]) - [$core yMin]}]
-set keep [expr {round($edge * $dbu)}]
+set keep [expr {round(($edge + $::env(DRU_SPARE_MARGIN)) * $dbu)}]
 proc cluster_fits {x row_index} {
   upvar 1 rows rows row_ys row_ys cluster_rows cluster_rows cluster_width cluster_width \
     core core notch_x notch_x notch_y notch_y keep keep row_height row_height
