@@ -86,7 +86,14 @@ puts "Moved $moved leaf buffers to their registers"
 # unit's operand leaf stood among eleven registers and drove two more 80 um
 # away, whose clock-pin slew at TT read 63.7 ps against 60 (57.7 ps in R9).
 # The registers more than 40 um from their leaf buffer move to a copy of it
-# in their own middle, fed from the same net.
+# in their own middle, fed from the same net. A dummy load of the tree
+# builder, whose output is open, stays on the leaf and does not stop the
+# split: in run R13 one kept the weight unit's sum leaf whole, with two
+# registers 62 um away at 60.09 ps of clock-pin slew at TT.
+proc is_dummy_load {inst} {
+  set output [$inst findITerm Y]
+  return [expr {[string match clkload* [$inst getName]] && $output ne "NULL" && [$output getNet] eq "NULL"}]
+}
 set split 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -106,7 +113,7 @@ foreach inst [$block getInsts] {
     }
     if {[[$sink getMaster] findMTerm SI] ne "NULL"} {
       lappend registers $iterm
-    } else {
+    } elseif {![is_dummy_load $sink]} {
       incr other
     }
   }
