@@ -319,3 +319,43 @@ routed. A run that decided something has its own record.
      - 0
      - 7,001.4
      - `r11_release_1_1.rst <r11_release_1_1.rst>`_
+   * - R12
+     - 8a002fb, clean checkout, 8 threads
+     - ``make signoff``, 2 of 14 steps failed: ``dru`` and ``dru-eco`` SIGNOFF PASS, the spare report failed on both final databases (a tie cell legalized into the band below the notch)
+     - +5.8 (closed), +6.5 (ECO)
+     - 0
+     - +2.5 (closed, FF), +2.6 (ECO, FF)
+     - 0
+     - 0
+     - 7,089.9
+     - `r12_spare_band_miss.rst <r12_spare_band_miss.rst>`_
+   * - R12R
+     - 8a002fb on R12's databases
+     - ``signoff run --release`` on ``dru`` and ``dru-eco``: SIGNOFF PASS on both, record 18 of 18
+     - +5.8 (closed), +6.5 (ECO)
+     - 0
+     - +2.5 (closed, FF), +2.6 (ECO, FF)
+     - 0
+     - 0
+     - 7,089.9
+     - `r12_spare_band_miss.rst <r12_spare_band_miss.rst>`_
+   * - R13
+     - 3418864, clean checkout, 8 threads
+     - ``make signoff``; ``dru`` SIGNOFF FAIL on the TT clock-pin slew (60.09 ps), stopped in the ECO configuration's sign-off
+     - +3.5
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 7,111.8
+     - `r13_clock_slew_miss.rst <r13_clock_slew_miss.rst>`_
+   * - X5
+     - 3418864 without the spare stage, 8 threads
+     - clock tree: 1,844 hold buffers, release 1.1's figure
+     - -0.3 (flow)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - `r13_clock_slew_miss.rst <r13_clock_slew_miss.rst>`_

@@ -29,6 +29,21 @@ spends 2,129 hold buffers in the closed database where release 1.0 spent
 8,178, by scan chains stitched again by clock leaf, clock buffers of their
 own for the cost RAMs and RVT padding (records H1 to H4, R10 and R11).
 
+Release 1.2 adds spare cells for a logic fix in metal alone, and is not
+signed off yet. Its flow places 25 clusters of 20 RVT spares each (500
+cells, 77.3 um2) after global placement, with every register within 25 um of
+a cluster. Run R12 passed sign-off on both configurations but failed the
+spare report (a tie cell legalized into a keep-out band), and run R13 failed
+sign-off's clock-pin slew at TT by 0.09 ps on a leaf that the split after the
+tree skipped. Both causes are fixed (records R12, R13), and run R14 at commit
+d0a3fee is the next release run.
+
+![Spare clusters, run R13](doc/images/spares.png)
+
+Spare clusters of run R13's final closed database, from `make picture
+PICTURE_ARGS='--spares 25'`: each cluster is a black box with a circle of
+25 um around it.
+
 ## Releases
 
 | Release | Commit | Run | Contents |
@@ -37,7 +52,8 @@ own for the cost RAMs and RVT padding (records H1 to H4, R10 and R11).
 | 1.1 | 01ce63f | R11, uninterrupted `make signoff` from a clean checkout | release 1.0 with the hold buffers recovered: 2,129 instead of 8,178, standard-cell area 7,001.4 instead of 7,440.3 um2; RTL, testbench, outline, pins and limits unchanged |
 
 Each release builds at its commit with the command under "Using the
-repository". Commits after 01ce63f change only records and documents.
+repository". Commits after 01ce63f add the spare cells of release 1.2 and
+the fixes of runs R12 and R13, so build 01ce63f for release 1.1.
 
 | Figure | Release 1.0 (R9) | Release 1.1 (R11) |
 |---|---|---|
@@ -111,19 +127,34 @@ Closed:
   repair at global route, detailed routing, the ECO on the extracted routed
   database, and a stage of threshold-voltage swaps that closes what the new
   routes moved (records E2, R7).
+- Spare cells (release 1.2): 25 clusters of RVT gates and scan flops placed
+  after global placement, every register within 25 um of one, inputs tied
+  low, outputs open and the cells kept from repair, in the closed design and
+  its ECO. `make spare-report` judges kinds, clusters, reach, ties and
+  keep-outs on both final databases in `make signoff` and on the placed one
+  in CI. The integration notes tell how a fix uses them.
 - The Vt-recovery ECO (`make vt-eco`, flow variant `eco`), its own sign-off
   configuration `signoff/dru_eco.toml` with a `[frozen]` table on the closed
   database, and its leakage report.
 - The project's own checks: scan shift through every chain, the four-state
   reset simulation, the floorplan, notch and utilization check, the Vt-mix and
   leakage script with the ECO's RVT floor, and the LEF check, each seen to fail
-  on a bad input; and the hold-buffer report, which stops on a database whose
-  chains are not stitched.
+  on a bad input; the hold-buffer report, which stops on a database whose
+  chains are not stitched; and the spare report. The scan checks, the
+  placement gate and the hold report set the spare flops apart by name, and
+  the Vt mix counts the spares as cells.
 - Hand-off views of the ECO's database with `make views`: GDS, the LEF
   abstract of the L, Liberty at SS and FF, the netlist, SPEF, SDC of both
   modes and the Vt-mix and leakage report.
 
 Open:
+- Release 1.2 has no passing release run yet: R12 and R13 failed as above,
+  and R14 is the next. R12's databases passed `signoff run --release` on both
+  configurations (R12R), so the spares meet the release bars.
+- The spares cost hold buffers: at the clock-tree stage R12 placed 2,045 and
+  R13 2,221, where the same commit without spares (trial X5) placed release
+  1.1's 1,844 exactly. Their clusters displace cells in legalization, which
+  changes the tree. No fix has been tried.
 - Hold buffers left in release 1.1: about 1,000 on the input ports, which
   the zero minimum budget and the clock tree's OCV call for, and about 480 on
   scan hops between leaves (records H1 to H4, R11). `signoff --release` has
@@ -147,7 +178,8 @@ Open:
   72fd051 built, the draw changed: 17 was set aside and 34
   (`beat_slot_b == slot` stuck at 1 in `u_linebuf.g_cost_ram[0].read_here`)
   survived. No legal port sequence shows it either, and the test plan gives
-  the argument. R11's draw was R9's again, and 34 was not drawn.
+  the argument. The draws of R11, R12 and R13 were R9's again, and 34 was not
+  drawn.
 - The clock-pin slew at TT passes with little margin: 56.4 ps in release
   1.1, 57.7 ps in release 1.0 (on two weight-unit registers 80 um from their
   leaf buffer, which release 1.1 splits off, record R10). Setup passes at
@@ -164,7 +196,7 @@ kit of the flow, and `signoff`, the project's sign-off command.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of the sources, bench, coverage and mutants, the flow through global placement with its gates, `signoff --early` on the placed database, the floorplan and scan check, the four-state reset simulation, and the bad-input runs of the project's own checks |
+| `make ci` | the test command that CI runs: sign-off of the sources, bench, coverage and mutants, the flow through global placement with its gates, `signoff --early` on the placed database, the floorplan and scan check, the spare report on the placed database, the four-state reset simulation, and the bad-input runs of the project's own checks |
 | `make sim` | every bench run in Verilator, `make sim TEST=workload` for one |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow, saving a database after each stage in `build/flow/` |
@@ -172,9 +204,10 @@ kit of the flow, and `signoff`, the project's sign-off command.
 | `make vt-eco`, `make vt-eco-report` | the Vt-recovery ECO on the closed database (variant `eco`), and its Vt-mix and leakage report with the 30% RVT floor |
 | `make four-state`, `make scan-shift`, `make vt-mix` | the project's own checks: four-state reset, scan shift through every chain, Vt mix and TT leakage |
 | `make hold-report` | hold buffers by what they feed and what feeds them, and the scan hops by clock leaf, after each stage that repairs hold |
-| `make signoff` | the closed layout to GDS and its Vt-recovery ECO, the sign-off command on both configurations, the project's own checks on both databases, the views and the hold-buffer report, twelve steps that all run (eleven at release 1.0); `SIGNOFF_ARGS=--record` records the figures |
+| `make spare-report` | spare cells of a database (`SPARE_ODB`) by kind and cluster, the largest distance from a register to a cluster, and the checks on ties, dont_touch and keep-outs |
+| `make signoff` | the closed layout to GDS and its Vt-recovery ECO, the sign-off command on both configurations, the project's own checks on both databases, the views, the hold-buffer report and the spare report on both databases, fourteen steps that all run (twelve at release 1.1, eleven at 1.0); `SIGNOFF_ARGS=--record` records the figures |
 | `make views` | the hand-off views of the ECO's database, and `make check-lef`; `VIEWS_VARIANT=base` for the closed design |
-| `make picture` | the layout picture of a database |
+| `make picture` | the layout picture of a database; `PICTURE_ARGS='--spares 25'` marks the spare clusters |
 
 The flow runs at 8 threads (`FLOW_THREADS`) and sign-off with 8 jobs
 (`THREADS`), the thread count of every recorded run; the flow repeats exactly
