@@ -153,8 +153,8 @@ Open:
   configurations (R12R), so the spares meet the release bars.
 - The spares cost hold buffers: at the clock-tree stage R12 placed 2,045 and
   R13 2,221, where the same commit without spares (trial X5) placed release
-  1.1's 1,844 exactly. Their clusters displace cells in legalization, which
-  changes the tree. No fix has been tried.
+  1.1's 1,844 exactly. The spares change the placement around them, and with
+  it the tree. No fix has been tried.
 - Hold buffers left in release 1.1: about 1,000 on the input ports, which
   the zero minimum budget and the clock tree's OCV call for, and about 480 on
   scan hops between leaves (records H1 to H4, R11). `signoff --release` has
