@@ -359,3 +359,13 @@ routed. A run that decided something has its own record.
      - not run
      - not read
      - `r13_clock_slew_miss.rst <r13_clock_slew_miss.rst>`_
+   * - X6
+     - d0a3fee on R13's placement, 8 threads
+     - clock tree: 13 leaves split (3 in R13), 2,332 hold buffers
+     - -0.7 (flow)
+     - not read
+     - +3.6 (flow)
+     - not run
+     - not run
+     - not read
+     - `r13_clock_slew_miss.rst <r13_clock_slew_miss.rst>`_

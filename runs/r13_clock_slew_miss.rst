@@ -32,8 +32,10 @@ R13's clusters stand a little apart from R12's, because of the wider band,
 and the placement around them differs, so this time the pin went over.
 
 Fix (commit d0a3fee): a dummy load, named ``clkload*`` with its output open,
-stays on the leaf and no longer stops the split. Run R14 repeats the release
-at that commit.
+stays on the leaf and no longer stops the split. The clock-tree stage of
+d0a3fee on R13's placement (trial X6, 8 threads) split 13 leaves instead of
+3, the sum leaf among them, with -0.7 ps of setup, +3.6 ps of hold and 2,332
+hold buffers after its repair. Run R14 repeats the release at that commit.
 
 Other figures of the closed design, all of which passed: setup +3.5 ps at SS,
 hold +2.4 ps at FF, port registers within 37.1, 31.5 and 28.6 ps of their
