@@ -35,8 +35,17 @@ global_route -start_incremental
 
 # Repair slew, setup and hold on the extracted wires. Hold repair is capped,
 # because on one scan input it has added a buffer an iteration without end.
+#
+# Setup repair here changes cells only: Vt swaps, sizing and pin swaps. A
+# net that repair creates or merges has no extracted wire in this session,
+# so repair times it with no wire at all, and the wire appears only when
+# every net is routed again below. In run R15 a cloned BUFx4 was legalized
+# 41 um from the register that drives it; its unseen input wire put 10 fF on
+# the register's SDFHx1 output and cost 49 ps on every lane product behind
+# it, which the swap stage could not win back.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 source $::env(DRU_ROOT)/flow/lib/hold.tcl
 dru::repair_hold repair_timing -hold_margin 5 -max_iterations 800 -verbose
 dru::report_hold_buffers "after the ECO's hold repair"
