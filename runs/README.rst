@@ -369,3 +369,33 @@ routed. A run that decided something has its own record.
      - not run
      - not read
      - `r13_clock_slew_miss.rst <r13_clock_slew_miss.rst>`_
+   * - R14
+     - d0a3fee, clean checkout, 8 threads
+     - ``make signoff``, ended with the session after the clock-tree stage, whose figures equalled X6's
+     - -0.7 (flow)
+     - not read
+     - +3.6 (flow)
+     - not run
+     - not run
+     - not read
+     - `r15_eco_clone_miss.rst <r15_eco_clone_miss.rst>`_
+   * - R15
+     - 967be26 (flow of d0a3fee), clean checkout, 8 threads
+     - ``make signoff``; ``dru`` SIGNOFF FAIL on setup at SS (-12.4 ps, a buffer cloned by the ECO 41 um from its register), stopped in the Vt-recovery ECO
+     - -12.4
+     - -12.4
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 7,118.0
+     - `r15_eco_clone_miss.rst <r15_eco_clone_miss.rst>`_
+   * - X7
+     - 66f9e3b, ECO and swap stages on R15's routed database, 8 threads
+     - swap stage: +2.6 ps setup, +3.7 ps hold, no clone (R15: -12.4 ps)
+     - +2.6 (flow)
+     - 0
+     - +3.7 (flow)
+     - not run
+     - not run
+     - not read
+     - `r15_eco_clone_miss.rst <r15_eco_clone_miss.rst>`_
