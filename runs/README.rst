@@ -399,3 +399,23 @@ routed. A run that decided something has its own record.
      - not run
      - not read
      - `r15_eco_clone_miss.rst <r15_eco_clone_miss.rst>`_
+   * - R16
+     - 01ce63f, clean checkout, 8 threads
+     - ``make signoff`` uninterrupted, 0 of 12 steps failed: ``dru`` and ``dru-eco`` SIGNOFF PASS, every recorded figure equal to R11's (release 1.1)
+     - +5.2 (closed), +5.3 (ECO)
+     - 0
+     - +3.9 (closed, FF), +3.9 (ECO, FF)
+     - 0
+     - 0
+     - 7,001.4
+     - `r16_release_1_1_bars.rst <r16_release_1_1_bars.rst>`_
+   * - R16R
+     - 01ce63f on R16's databases
+     - ``signoff run --release`` on ``dru`` and ``dru-eco``: SIGNOFF PASS on both, record 18 of 18
+     - +5.2 (closed), +5.3 (ECO)
+     - 0
+     - +3.9 (closed, FF), +3.9 (ECO, FF)
+     - 0
+     - 0
+     - 7,001.4
+     - `r16_release_1_1_bars.rst <r16_release_1_1_bars.rst>`_
