@@ -3,8 +3,9 @@ JUNEDA-DRU design review
 
 The plan was reviewed before design work by reading and arithmetic against the
 requirements, and a second reading of the plan added cases C1 to C5. Cases L1
-to L7 came from the layout runs, and L8 from the hand-off. Each row gives the failing case, its severity,
-the fix and the test or run that covers it. The bench runs are named as in
+to L7, L9 and L10 came from the layout runs, and L8 from the hand-off. Each
+row gives the failing case, its severity, the fix and the test or run that
+covers it. The bench runs are named as in
 ``design.json``.
 
 .. list-table::
@@ -202,3 +203,20 @@ the fix and the test or run that covers it. The bench runs are named as in
      - ``make spare-report`` on the final databases of the release run
        (kinds, clusters, the largest distance from a register to a cluster),
        ``make spare-report-bad``
+   * - L9
+     - The leaf split after the tree skipped every leaf with a sink other
+       than a register, so a dummy load of the tree builder kept two
+       weight-unit registers 62 um from their leaf: 60.09 ps of clock-pin
+       slew at TT against 60 (run R13).
+     - high
+     - Dummy loads (``clkload*``, output open) stay on their leaf and no
+       longer stop the split.
+     - trial X6, run R17 (sign-off's clocks check, 40.4 ps)
+   * - L10
+     - The ECO's setup repair times a net that it creates with no wire, so a
+       cloned buffer legalized 41 um from the register that drives it cost
+       49 ps on the lane products once every net was routed again (run R15).
+     - high
+     - The ECO's setup repair changes cells only: Vt swaps, sizing and pin
+       swaps.
+     - trial X7, run R17 (sign-off's slack check)

@@ -116,7 +116,7 @@ low, and must be held low for at least 4 cycles. ``scan_en`` must be 0 in
 functional use, since it also opens every clock gate.
 
 The clock's insertion delay from ``clk`` to the registers, as sign-off read it
-on the final design of release 1.1 (run R11), is below. The port
+on the final design of release 1.2 (run R17), is below. The port
 budgets count from the mean, so balance the chip's clock to ``clk`` against
 it.
 
@@ -127,17 +127,17 @@ it.
      - Mean arrival at the registers
      - Port registers, farthest from the mean
    * - SS, 0.63 V, 100 C
-     - 360.0 ps
-     - 38.5 ps
+     - 359.5 ps
+     - 36.9 ps
    * - TT, 0.7 V, 25 C
-     - 267.5 ps
-     - 32.4 ps
+     - 267.4 ps
+     - 31.5 ps
    * - FF, 0.77 V, 0 C
-     - 215.8 ps
-     - 29.2 ps
+     - 216.0 ps
+     - 28.6 ps
 
 The specification allows the port registers 44.45 ps (5% of the period) from
-the mean at every corner. The clock-pin slew at TT is 56.4 ps at most.
+the mean at every corner. The clock-pin slew at TT is 40.4 ps at most.
 
 Supplies
 --------
@@ -145,8 +145,8 @@ Supplies
 The supply pins are the M9 straps of the block's M8 and M9 mesh, VDD and VSS.
 Feed them from the chip's bumps or grid above. The block's static drop budget
 is 2% of the supply on each rail. Fed on all its M9 pin shapes, the block
-itself drops 0.89% on VDD and 0.73% on VSS on the workload at TT (run R11,
-release 1.1). The limit is shared with the chip level, since the drops add. The
+itself drops 0.89% on VDD and 0.78% on VSS on the workload at TT (run R17,
+release 1.2). The limit is shared with the chip level, since the drops add. The
 SRAMs' power comes from their Liberty views alone, so these figures are
 estimates. Signals use M2 to M7 only, so you may route over the block on M8 and
 M9 between its straps.

@@ -419,3 +419,23 @@ routed. A run that decided something has its own record.
      - 0
      - 7,001.4
      - `r16_release_1_1_bars.rst <r16_release_1_1_bars.rst>`_
+   * - R17
+     - 66f9e3b, clean checkout, 8 threads
+     - ``make signoff`` uninterrupted, 0 of 14 steps failed: ``dru`` and ``dru-eco`` SIGNOFF PASS, spare report passed on both (release 1.2)
+     - +2.6 (closed), +3.2 (ECO)
+     - 0
+     - +3.7 (closed, FF), +4.4 (ECO, FF)
+     - 0
+     - 0
+     - 7,117.9
+     - `r17_release_1_2.rst <r17_release_1_2.rst>`_
+   * - R17R
+     - 66f9e3b on R17's databases
+     - ``signoff run --release`` on ``dru`` and ``dru-eco``: SIGNOFF PASS on both, record 18 of 18
+     - +2.6 (closed), +3.2 (ECO)
+     - 0
+     - +3.7 (closed, FF), +4.4 (ECO, FF)
+     - 0
+     - 0
+     - 7,117.9
+     - `r17_release_1_2.rst <r17_release_1_2.rst>`_

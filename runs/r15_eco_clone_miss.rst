@@ -1,5 +1,5 @@
 R14 and R15: release runs of d0a3fee, and a setup miss from a cloned buffer
-==========================================================================
+===========================================================================
 
 Run R14 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 d0a3fee at the pinned 8 threads, from 03:18 UTC on 24 December. It ended

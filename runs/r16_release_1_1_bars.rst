@@ -1,5 +1,5 @@
 R16: release 1.1 again from a clean checkout, and its release bars
-=================================================================
+==================================================================
 
 Release 1.1 was signed off by run R11, but ``signoff run --release`` had run
 only on release 1.0's databases (R9R). Run R16 builds release 1.1 again for

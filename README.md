@@ -8,9 +8,9 @@ disparity and variance from a base-2 softmax, one pixel every 8 cycles. It is
 one flat ASAP7 macro with an L-shaped outline, one clock at 1.125 GHz, four
 blend lanes and six SRAMs.
 
-![Routed design, run R11](doc/images/routed.png)
+![Routed design, run R17](doc/images/routed.png)
 
-Routed closed design of run R11 (release 1.1), from `make picture`: macros dark
+Routed closed design of run R17 (release 1.2), from `make picture`: macros dark
 blue, flops coloured by unit (weight green, blend blue, softmax cyan,
 regression magenta, linebuf orange, configuration purple, cost skid red), other
 cells grey. The notch at the north-east corner is free for the matcher's cost
@@ -22,25 +22,17 @@ of 36,132 um2. The design handed over is the Vt-recovery ECO of the closed
 database. Its hand-off views are described in the integration notes.
 
 The closed design (configuration `dru`) and its Vt-recovery ECO (`dru-eco`) are
-**signed off** in release 1.1: run R11, one uninterrupted `make signoff` from a
-clean checkout of commit 01ce63f at 8 threads, gave SIGNOFF PASS for both
-configurations and ended with 0 of 12 steps failed (2 h 6 min). Release 1.1
-spends 2,129 hold buffers in the closed database where release 1.0 spent
-8,178, by scan chains stitched again by clock leaf, clock buffers of their
-own for the cost RAMs and RVT padding (records H1 to H4, R10 and R11).
+**signed off** in release 1.2: run R17, one uninterrupted `make signoff` from a
+clean checkout of commit 66f9e3b at 8 threads, gave SIGNOFF PASS for both
+configurations and ended with 0 of 14 steps failed (2 h 16 min), and
+`signoff run --release` passed on its databases for both (R17R). Release 1.2
+carries spare cells for a logic fix in metal alone: 25 clusters of 20 RVT
+spares each, 500 cells and 125 tie cells in 77.3 um2, with every register
+within 22.0 um of a cluster (integration notes, record R17).
 
-Release 1.2 adds spare cells for a logic fix in metal alone, and is not
-signed off yet. Its flow places 25 clusters of 20 RVT spares each (500
-cells, 77.3 um2) after global placement, with every register within 25 um of
-a cluster. Run R12 passed sign-off on both configurations but failed the
-spare report (a tie cell legalized into a keep-out band), and run R13 failed
-sign-off's clock-pin slew at TT by 0.09 ps on a leaf that the split after the
-tree skipped. Both causes are fixed (records R12, R13), and run R14 at commit
-d0a3fee is the next release run.
+![Spare clusters, run R17](doc/images/spares.png)
 
-![Spare clusters, run R13](doc/images/spares.png)
-
-Spare clusters of run R13's final closed database, from `make picture
+Spare clusters of run R17's final closed database, from `make picture
 PICTURE_ARGS='--spares 25'`: each cluster is a black box with a circle of
 25 um around it.
 
@@ -49,60 +41,59 @@ PICTURE_ARGS='--spares 25'`: each cluster is a black box with a circle of
 | Release | Commit | Run | Contents |
 |---|---|---|---|
 | 1.0 | 72fd051 | R9, uninterrupted `make signoff` from a clean checkout; `signoff --release` on its databases: R9R | the closed design and its Vt-recovery ECO, both signed off; views from the ECO's database |
-| 1.1 | 01ce63f | R11, uninterrupted `make signoff` from a clean checkout | release 1.0 with the hold buffers recovered: 2,129 instead of 8,178, standard-cell area 7,001.4 instead of 7,440.3 um2; RTL, testbench, outline, pins and limits unchanged |
+| 1.1 | 01ce63f | R11, uninterrupted `make signoff` from a clean checkout; repeated exactly by R16, and `signoff --release` on R16's databases: R16R | release 1.0 with the hold buffers recovered: 2,129 instead of 8,178, standard-cell area 7,001.4 instead of 7,440.3 um2; RTL, testbench, outline, pins and limits unchanged |
+| 1.2 | 66f9e3b | R17, uninterrupted `make signoff` from a clean checkout; `signoff --release` on its databases: R17R | release 1.1 with spare cells placed after global placement and their report in `make signoff` and CI, the leaf split after the tree past the tree builder's dummy loads, and the ECO's setup repair kept to cell changes; RTL, testbench, outline, pins and limits unchanged |
 
 Each release builds at its commit with the command under "Using the
-repository". Commits after 01ce63f add the spare cells of release 1.2 and
-the fixes of runs R12 and R13, so build 01ce63f for release 1.1.
+repository". Commits after 66f9e3b change only records and documents.
+Release 1.0 and release 1.1 are compared in record R11.
 
-| Figure | Release 1.0 (R9) | Release 1.1 (R11) |
+| Figure | Release 1.1 (R11) | Release 1.2 (R17) |
 |---|---|---|
-| Hold buffers after the clock-tree stage | 7,424 | 1,844 |
-| Hold buffers after global route | 8,027 | 1,999 |
-| Hold buffers after the ECO | 8,178 | 2,129 |
-| Hold buffers in the final closed database | 8,178 | 2,129 |
-| Placed cells (counted as the Vt mix counts them) | 56,783 | 50,752 |
-| Standard-cell area | 7,440.3 um2 | 7,001.4 um2 |
-| Utilization (sign-off, cells and macros over the core) | 49.4% | 48.2% |
-| Setup at SS, closed design | +2.6 ps | +5.2 ps |
-| Hold at FF (worst over all corners), closed design | +1.8 ps (+1.8) | +3.9 ps (+3.9) |
-| Setup at SS, after the Vt-recovery ECO | +2.8 ps | +5.3 ps |
-| Hold at FF (worst over all corners), after the Vt-recovery ECO | +4.3 ps (+3.0) | +3.9 ps (+3.9) |
-| Clock-pin slew at TT | 57.68 ps | 56.44 ps |
-| Port registers from their mean, SS, TT, FF | 38.8, 31.9, 27.7 ps | 38.5, 32.4, 29.2 ps |
-| Power on the workload, closed design | 48.46 mW | 48.43 mW |
-| Power on the workload, after the ECO | 48.33 mW | 48.26 mW |
-| Standard-cell leakage at TT, closed design | 102.52 uW | 96.73 uW |
-| Standard-cell leakage at TT, after the ECO | 89.56 uW | 85.45 uW |
-| Vt mix of the closed design, SLVT and RVT | 7.5%, 0.1% | 8.3%, 4.4% |
-| Vt mix after the ECO, SLVT and RVT | 7.1%, 31.0% | 7.8%, 31.0% |
+| Spare cells | none | 500 in 25 clusters, and 125 tie cells; 77.3 um2 |
+| Placed cells (counted as the Vt mix counts them) | 50,752 | 51,820 |
+| Standard-cell area | 7,001.4 um2 | 7,117.9 um2 |
+| Utilization at the floorplan (synthesized cells, taps and macros) | 53.8% | 53.8% (before the spares) |
+| Utilization at sign-off (cells and macros over the core) | 48.2% | 48.5% |
+| Hold buffers in the final closed database | 2,129 | 2,567 |
+| Setup at SS, closed design | +5.2 ps | +2.6 ps |
+| Hold at FF, closed design | +3.9 ps | +3.7 ps |
+| Setup at SS, after the Vt-recovery ECO | +5.3 ps | +3.2 ps |
+| Hold at FF, after the Vt-recovery ECO | +3.9 ps | +4.4 ps |
+| Clock-pin slew at TT | 56.44 ps | 40.41 ps |
+| Port registers from their mean, SS, TT, FF | 38.5, 32.4, 29.2 ps | 36.9, 31.5, 28.6 ps |
+| Power on the workload, closed design | 48.43 mW | 48.48 mW |
+| Power on the workload, after the ECO | 48.26 mW | 48.32 mW |
+| Standard-cell leakage at TT, closed design | 96.73 uW | 97.14 uW |
+| Standard-cell leakage at TT, after the ECO | 85.45 uW | 86.74 uW |
+| Vt mix after the ECO, SLVT, LVT and RVT | 7.8%, 61.2%, 31.0% (15,734 of 50,752) | 7.8%, 61.2%, 31.0% (16,065 of 51,820) |
 
 ## Targets and results
 
-Figures of release 1.1 (run R11); those of release 1.0 are in the table above
-and in record R9.
+Figures of release 1.2 (run R17); those of release 1.1 are in the table above
+and in record R11, those of release 1.0 in record R9.
 
 | Target (the specification's) | Closed design | After the Vt-recovery ECO | Source |
 |---|---|---|---|
-| Core clock 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, with 5% OCV | setup +5.2 ps, worst of 13,363 endpoints | setup +5.3 ps | run R11, both configurations |
-| Hold at FF, 0.77 V, 0 C | +3.9 ps | +3.9 ps | run R11, both configurations |
-| Sustained throughput: one pixel per 32/lanes cycles | 8.000 cycles per pixel at 4 lanes | unchanged, logic frozen | bench, run R11 |
-| Latency, guide beat to its last result: at most 96 cycles | 82 cycles, worst over all runs | unchanged, logic frozen | bench, run R11 |
-| About 50,000 placed cells | 46,790 synthesized; 50,752 placed standard cells with the clock tree and repair buffers, counted as the Vt mix counts them (without the 2,462 tap cells, fill, decap and SRAMs) | 50,752 | run R11, `make vt-mix` |
-| Starting utilization 54% | 53.8% over the L core of 29,935 um2 | unchanged placement | `make check-floorplan`, run R11 |
-| Outline fixed at freeze: die bounding box at most 36,132 um2 | 36,131.8 um2 | unchanged outline | run R11 (goals) |
-| SLVT at most 25% of cells | 8.3% (LVT 87.3%, RVT 4.4%, the hold buffers) | 7.8% (LVT 61.2%) | `make vt-mix`, `make vt-eco-report`, run R11 |
-| RVT at least 30% after the ECO | | 31.0% (15,734 of 50,752 cells) | `make vt-eco-report`, run R11 |
-| Static IR drop within 2% per rail | VDD 0.89%, VSS 0.73% | VDD 0.89%, VSS 0.73% | run R11, both configurations |
-| Clock-pin slew at most 60 ps at TT | 56.4 ps | 56.4 ps, unchanged clock tree | run R11, both configurations |
-| Port registers within 5% of the period (44.45 ps) of their mean | 38.5 ps at SS, 32.4 at TT, 29.2 at FF | unchanged clock tree | run R11, both configurations |
-| No overflow, no routing violations | 0 overflow, 0 router violations; routing check passes | unchanged wires (frozen check) | run R11 |
-| DRC and LVS | pass (no class beyond a stock block's) | pass | run R11, both configurations |
-| Signal routing on M1 to M7, M8 and M9 for power | signal wires on M1 to M7 (M1 for pin access), supply grid on M1 to M3 and M5 to M9, supply pins on M9 | unchanged wires | `make check-floorplan`, run R11 |
-| Standard-cell leakage at TT, 0.7 V, 25 C, before and after the ECO (information) | 96.73 uW (SRAMs 773.40 uW, estimate) | 85.45 uW, -11.7% (SRAMs unchanged) | `make vt-eco-report`, run R11 |
+| Core clock 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, with 5% OCV | setup +2.6 ps, worst of 13,363 endpoints | setup +3.2 ps | run R17, both configurations |
+| Hold at FF, 0.77 V, 0 C | +3.7 ps | +4.4 ps | run R17, both configurations |
+| Sustained throughput: one pixel per 32/lanes cycles | 8.000 cycles per pixel at 4 lanes | unchanged, logic frozen | bench, run R17 |
+| Latency, guide beat to its last result: at most 96 cycles | 82 cycles, worst over all runs | unchanged, logic frozen | bench, run R17 |
+| About 50,000 placed cells | 46,790 synthesized; 51,820 placed standard cells with the clock tree, repair buffers and 625 spare and tie cells, counted as the Vt mix counts them (without the tap cells, fill, decap and SRAMs) | 51,820 | run R17, `make vt-mix` |
+| Starting utilization 54% | 53.8% over the L core of 29,935 um2 | unchanged placement | `make check-floorplan`, run R17 |
+| Outline fixed at freeze: die bounding box at most 36,132 um2 | 36,131.8 um2 | unchanged outline | run R17 (goals) |
+| SLVT at most 25% of cells | 8.2% (RVT 6.3%: the hold buffers and spares) | 7.8% (LVT 61.2%) | `make vt-mix`, `make vt-eco-report`, run R17 |
+| RVT at least 30% after the ECO | | 31.0% (16,065 of 51,820 cells, spares counted) | `make vt-eco-report`, run R17 |
+| Static IR drop within 2% per rail | VDD 0.89%, VSS 0.78% | VDD 0.89%, VSS 0.78% | run R17, both configurations |
+| Clock-pin slew at most 60 ps at TT | 40.4 ps | 40.4 ps, unchanged clock tree | run R17, both configurations |
+| Port registers within 5% of the period (44.45 ps) of their mean | 36.9 ps at SS, 31.5 at TT, 28.6 at FF | unchanged clock tree | run R17, both configurations |
+| No overflow, no routing violations | 0 overflow, 0 router violations; routing check passes | unchanged wires (frozen check) | run R17 |
+| DRC and LVS | pass (no class beyond a stock block's) | pass | run R17, both configurations |
+| Signal routing on M1 to M7, M8 and M9 for power | signal wires on M1 to M7 (M1 for pin access), supply grid on M1 to M3 and M5 to M9, supply pins on M9 | unchanged wires | `make check-floorplan`, run R17 |
+| Standard-cell leakage at TT, 0.7 V, 25 C, before and after the ECO (information) | 97.14 uW (SRAMs 773.40 uW, estimate) | 86.74 uW, -10.7% (SRAMs unchanged) | `make vt-eco-report`, run R17 |
 
 Runs are listed in [runs/README.rst](runs/README.rst), and the sign-off
-figures of R11 are recorded in `runs/signoff.csv`.
+figures of R17 are recorded in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -123,10 +114,10 @@ Closed:
   through clock buffers of their own), leaf buffers moved to their registers
   and split from far registers, early port-register leaves delayed (records
   C3, H1 to H4, R10), the scan chains stitched again by clock leaf, hold
-  repair padding with RVT BUFx2,
-  repair at global route, detailed routing, the ECO on the extracted routed
-  database, and a stage of threshold-voltage swaps that closes what the new
-  routes moved (records E2, R7).
+  repair padding with RVT BUFx2, repair at global route, detailed routing,
+  the ECO on the extracted routed database (its setup repair changes cells
+  only, record R15), and a stage of threshold-voltage swaps that closes what
+  the new routes moved (records E2, R7).
 - Spare cells (release 1.2): 25 clusters of RVT gates and scan flops placed
   after global placement, every register within 25 um of one, inputs tied
   low, outputs open and the cells kept from repair, in the closed design and
@@ -148,17 +139,15 @@ Closed:
   modes and the Vt-mix and leakage report.
 
 Open:
-- Release 1.2 has no passing release run yet: R12 and R13 failed as above,
-  and R14 is the next. R12's databases passed `signoff run --release` on both
-  configurations (R12R), so the spares meet the release bars.
-- The spares cost hold buffers: at the clock-tree stage R12 placed 2,045 and
-  R13 2,221, where the same commit without spares (trial X5) placed release
-  1.1's 1,844 exactly. The spares change the placement around them, and with
-  it the tree. No fix has been tried.
-- Hold buffers left in release 1.1: about 1,000 on the input ports, which
-  the zero minimum budget and the clock tree's OCV call for, and about 480 on
-  scan hops between leaves (records H1 to H4, R11). `signoff --release` has
-  run on release 1.0's databases (R9R), not yet on release 1.1's.
+- The spares and the leaf split cost hold buffers: release 1.2 places 2,332
+  at the clock-tree stage and 2,567 in all, where release 1.1 placed 1,844
+  and 2,129. The same flow without the spare stage (trial X5) placed release
+  1.1's 1,844 exactly; the leaf split of record R13 also moves registers of
+  13 leaves. No run separates the two, and no fix has been tried (record
+  R17).
+- Hold buffers left: about 1,000 on the input ports, which the zero minimum
+  budget and the clock tree's OCV call for, and about 480 on scan hops
+  between leaves (records H1 to H4, R11).
 - Routing only the changed nets after the ECO's repair: the cause is found
   (the extraction in the same session rewrites the routed wires, record E3)
   and a fix was shown on R3's database, but the flow still routes every net
@@ -178,12 +167,15 @@ Open:
   72fd051 built, the draw changed: 17 was set aside and 34
   (`beat_slot_b == slot` stuck at 1 in `u_linebuf.g_cost_ram[0].read_here`)
   survived. No legal port sequence shows it either, and the test plan gives
-  the argument. The draws of R11, R12 and R13 were R9's again, and 34 was not
-  drawn.
-- The clock-pin slew at TT passes with little margin: 56.4 ps in release
-  1.1, 57.7 ps in release 1.0 (on two weight-unit registers 80 um from their
-  leaf buffer, which release 1.1 splits off, record R10). Setup passes at
-  +5.2 ps in release 1.1 and +2.6 ps in release 1.0.
+  the argument. The draws of R11 to R13 and R15 to R17 were R9's again (R14
+  ended before sign-off), and 34 was not drawn.
+- Setup passes with little margin: +2.6 ps in release 1.2, on a lane product
+  whose launch clock arrives 69 ps after its capture clock; record R17 names
+  the ten worst paths, what limits them and what to change first. The ECO's
+  reroute of every net moved the worst setup by 4.8 ps in R17 and by 55 ps in
+  R15, where a cloned buffer caused it (record R15).
+- No spare has been used yet, and the metal-only fix procedure of the
+  integration notes has not been run on this block.
 - The timing views carry no OCV and no shift mode, and every figure that
   rests on the typical-only SRAM views is an estimate (integration notes).
 
