@@ -371,7 +371,7 @@ routed. A run that decided something has its own record.
      - `r13_clock_slew_miss.rst <r13_clock_slew_miss.rst>`_
    * - R14
      - d0a3fee, clean checkout, 8 threads
-     - ``make signoff``, ended with the session after the clock-tree stage, whose figures equalled X6's
+     - ``make signoff``, stopped after the clock-tree stage, whose figures equalled X6's
      - -0.7 (flow)
      - not read
      - +3.6 (flow)

@@ -2,8 +2,8 @@ R14 and R15: release runs of d0a3fee, and a setup miss from a cloned buffer
 ===========================================================================
 
 Run R14 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
-d0a3fee at the pinned 8 threads, from 03:18 UTC on 24 December. It ended
-with the session 27 minutes in, after its clock-tree stage, whose figures
+d0a3fee at the pinned 8 threads, from 03:18 UTC on 24 December. It was
+stopped 27 minutes in, after its clock-tree stage, whose figures
 equalled trial X6's (13 leaves split, 2,332 hold buffers, -0.7 ps setup and
 +3.6 ps hold in the flow). It decided nothing else.
 

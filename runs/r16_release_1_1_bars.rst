@@ -21,7 +21,7 @@ and so do those of the project's scripts: setup +5.2 and +5.3 ps at SS, hold
 registers within 38.5, 32.4 and 29.2 ps of their mean, 50,752 placed cells,
 7,001.4 um2, 2,129 hold buffers in the final closed database, leakage 96.73
 and 85.45 uW at TT, RVT 31.0% (15,734 of 50,752) after the ECO. The flow
-therefore repeats at a fixed thread count from one session to the next.
+therefore repeats at a fixed thread count from one day to the next.
 
 The release bars then ran on R16's databases, each configuration with its
 own output folder (row R16R):
