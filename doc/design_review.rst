@@ -6,7 +6,10 @@ requirements, and a second reading of the plan added cases C1 to C5. Cases L1
 to L7, L9 and L10 came from the layout runs, and L8 from the hand-off. Case T1
 is the change of function in release 1.3, and cases E1 to E5 came from a
 reading of that release's plan against the requirements, the sources and the
-sign-off command's notes. Each row gives the failing case, its severity, the
+sign-off command's notes. Cases F1 to F5 came from a reading of the plan to
+finish release 1.3 (the corner-spacing markers of the patch's new wires and
+the release run) against the requirements, the sources, the run record of
+trials M1 to M5 and the sign-off command's notes. Each row gives the failing case, its severity, the
 fix and the test or run that covers it. The bench runs are named as in
 ``design.json``.
 
@@ -290,3 +293,58 @@ fix and the test or run that covers it. The bench runs are named as in
      - None. The test is dropped, and the stage stops with a plain error that
        names the spare kind and cluster that it lacks.
      - the stage's own error, nothing more
+   * - F1
+     - The release commit still lists the ``dru-meco`` routing, DRC and
+       record items as pending. A pending row under which nothing fails is
+       itself a failed item, and the record row always is under ``--record``,
+       so a clean run ends in SIGNOFF FAIL and the release bars fail too.
+     - high
+     - The three rows are removed in the release commit itself, and a row
+       comes back only for what the release run fails.
+     - the release run's verdict and ``signoff run --release`` on its
+       databases
+   * - F2
+     - On M2 and M3, 18 nm wires lie 18 nm apart. A keep-out over the 20 nm
+       corner region of every held line end overlaps the next track, and the
+       router keeps its spacing from a keep-out, so the next track on each
+       side is shut at every held line end: the doubled spacing of trial M5
+       again, over the pins of the nets that are routed whole.
+     - high
+     - No blanket keep-out. Where the router holds no corner spacing against
+       special wires, only each marker's own box is blocked, on its layer,
+       and every pin of the patch's nets and its access via stays open.
+     - sign-off's routing check on the spliced database, with no marker and
+       no unrouted net
+   * - F3
+     - A bare ``drt::check_drc`` in the routing session sees every held wire
+       as special, while sign-off's routing check runs the checker with fixed
+       wires included and leaves out false markers at its tiles' edges. A
+       route judged by the bare checker either misses the corner against a
+       held wire or is routed again for false markers.
+     - high
+     - Each trial is judged by sign-off's own routing list on the spliced
+       database. The rounds are settled in scratch folders, and the final
+       boxes are committed as data with the script that made them, so that
+       the release run routes once.
+     - the run record's comparison of one marker's shapes in both sessions,
+       and the routing check of the final patch
+   * - F4
+     - Rerouting the neighbours that the markers name and raising the bound
+       on ``nets_rerouted`` from 50 to 50 plus k lets any k nets change, since
+       the figure counts nets and M1 to M4 are not frozen; the neighbours
+       also meet the same unchecked corners.
+     - medium
+     - No such fallback. The goal stays at the patch's 50 nets; if the third
+       attempt leaves markers, they are listed with their cause and release
+       1.3 is not named.
+     - ``[frozen]``'s figures of the release run
+   * - F5
+     - One trial of the patch chain with sign-off's routing and DRC checks
+       takes about an hour. With the diagnosis and two rounds the fix is
+       ready near the fourth hour of a session, and the release run of about
+       two and a half hours, its bars and CI then overrun the session.
+     - medium
+     - The release run starts by the fourth hour of a session at the latest,
+       with nothing heavy beside it; otherwise the fix and its records land
+       and the release run is left for the next session.
+     - the release run's record, with its start and end times

@@ -27,7 +27,7 @@ MECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 MECO_RTL = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
 
-.PHONY: meco meco-synth meco-compare meco-patch meco-verify meco-route meco-splice meco-base-check
+.PHONY: meco-paths meco-keepouts meco meco-synth meco-compare meco-patch meco-verify meco-route meco-splice meco-base-check
 
 # Patched RTL through the flow's own synthesis; its netlist is the
 # configuration's files.synth
@@ -64,9 +64,13 @@ meco-verify: meco-patch
 		--macros fakeram7_256x256 fakeram_256x64 fakeram7_256x32 --tie-low scan_en --expect-equal \
 		--work $(FLOW_WORK)/meco_verify --out $(MECO_RESULTS)/meco_verify.tsv
 
+# Keep-outs at the corner-spacing markers of the earlier routes, made by
+# scripts/meco_keepouts.tcl from sign-off's routing list
+MECO_KEEPOUTS ?= $(FLOW_ROOT)/flow/dru/meco_keepouts.txt
+
 # Route the changed nets with every other wire held, then splice them back
 meco-route: meco-verify
-	DRU_MECO_LAYERS=$(MECO_LAYERS) $(MECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/dru/meco_route.tcl RUN_LOG_NAME_STEM=5_6_meco_route
+	DRU_MECO_LAYERS=$(MECO_LAYERS) DRU_MECO_KEEPOUTS=$(MECO_KEEPOUTS) $(MECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/dru/meco_route.tcl RUN_LOG_NAME_STEM=5_6_meco_route
 
 meco-splice: meco-route
 	$(MECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/dru/meco_splice.tcl RUN_LOG_NAME_STEM=5_6_meco_splice
@@ -79,3 +83,20 @@ meco: meco-base-check meco-splice
 	$(MECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(MECO_ORFS) do-gds
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk FLOW_VARIANT=meco scan-chains
+
+# Paths through the used spares, one corner a session: setup at slow, hold
+# at fast, on the patch's final database and extracted parasitics
+meco-paths:
+	set -o pipefail; for corner in slow fast; do \
+		DRU_CORNER=$$corner DRU_ROOT=$(FLOW_ROOT) DRU_ODB=$(MECO_RESULTS)/6_final.odb DRU_SPEF=$(MECO_RESULTS)/6_final.spef \
+			$(OPENROAD_RUN) $(FLOW_ROOT)/scripts/meco_paths.tcl | tee $(MECO_REPORTS)/meco_paths_$$corner.log || exit 1; \
+	done
+
+# Keep-outs from sign-off's routing check of a spliced trial database, added
+# to those of the earlier rounds (a generated file, committed)
+MECO_KEEPOUT_ROUTING ?= $(FLOW_ROOT)/build/signoff/dru-meco/routing
+
+meco-keepouts:
+	DRU_ODB=$(MECO_RESULTS)/6_final.odb DRU_SIGNOFF_ROUTING=$(MECO_KEEPOUT_ROUTING) \
+		DRU_PATCH_NETS=$(MECO_RESULTS)/meco_nets.txt DRU_KEEPOUTS_IN=$(MECO_KEEPOUTS) DRU_KEEPOUTS_OUT=$(MECO_KEEPOUTS) \
+		$(OPENROAD_RUN) $(FLOW_ROOT)/scripts/meco_keepouts.tcl

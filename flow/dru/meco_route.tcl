@@ -14,12 +14,15 @@ set patch_nets [split [string trim [read $file]] "\n"]
 close $file
 puts "Routing [llength $patch_nets] nets on $::env(DRU_MECO_LAYERS)"
 
-# Hold every other routed net: its wire becomes special wires, which the
-# router neither moves nor routes again
+source [file join [file dirname [info script]] meco_shapes.tcl]
+
+# Hold every other routed net: its wire becomes special wires of the same
+# segments, vias and patch rectangles, which the router neither moves nor
+# routes again. Each held net's bounding box is kept, to find the held nets
+# near the new wires afterwards.
 set held 0
 set held_shapes 0
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
+set held_boxes [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [lsearch -exact $patch_nets [$net getName]] >= 0} {
     continue
@@ -28,48 +31,60 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set special [odb::dbSWire_create $net ROUTED]
-  set iterator [odb::dbWirePathItr]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set via_box [$via getBBox]
-        set x [expr {[$shape xMin] - [$via_box xMin]}]
-        set y [expr {[$shape yMin] - [$via_box yMin]}]
-        odb::dbSBox_create $special $via $x $y NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr held_shapes
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
+  set items [meco_wire_items $wire]
+  dict set held_boxes [$net getName] [meco_items_box $block $items]
+  incr held_shapes [meco_hold_net $block $net $items]
   incr held
 }
 puts "Held $held nets as $held_shapes special shapes"
 
-# Route the patch's nets within the allowed layers, at twice the minimum
-# spacing on M3 and M4, because the router holds no corner spacing against
-# special wires and sign-off then finds corners 18 nm from held wires. Pins
-# leave no room for the wider spacing on M1 and M2.
-create_ndr -name meco_spacing -spacing {M3 0.036 M4 0.048} -width {M3 0.018 M4 0.024}
-foreach name $patch_nets {
-  assign_ndr -ndr meco_spacing -net $name
+# Keep-outs: each box of a corner-spacing marker that sign-off's routing
+# check found between a new wire and a held wire in an earlier route, on
+# its own layer. The router keeps no corner spacing against special wires
+# but keeps its spacing from an obstruction. The file lists one box a line,
+# layer and corners in um, then the marker; '#' starts a comment.
+set keepouts 0
+if {[info exists ::env(DRU_MECO_KEEPOUTS)] && $::env(DRU_MECO_KEEPOUTS) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set file [open $::env(DRU_MECO_KEEPOUTS)]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set marker [lassign $line layer_name xl yl xh yh]
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || ![string is double -strict $xl] || ![string is double -strict $yl] \
+        || ![string is double -strict $xh] || ![string is double -strict $yh]} {
+      utl::error FLW 979 "Keep-out line not understood: $line"
+    }
+    odb::dbObstruction_create $block $layer [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] \
+      [expr {round($xh * $dbu)}] [expr {round($yh * $dbu)}]
+    puts "Keep-out $layer_name $xl $yl $xh $yh for marker [join $marker]"
+    incr keepouts
+  }
+  close $file
 }
+puts "Keep-outs: $keepouts"
+
 set_routing_layers -signal $::env(DRU_MECO_LAYERS)
 global_route -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_6_meco_drc.rpt -verbose 1
 
-# Write each routed net's wire as the encoder's steps, for the splice. A
-# patch's offsets are read from the wire's data, since the decoder's getRect
-# has no Tcl binding.
+# The rectangles of every new wire and of every held net within 1 um of
+# one, as the router saw them, for the splice to compare with its database
+set patch_lines [meco_shape_lines $block $patch_nets]
+set dbu [$block getDbUnitsPerMicron]
+set near [meco_nets_near $block $held_boxes [lmap line $patch_lines {lrange $line 1 end}] $dbu [expr {4 * $dbu}]]
+set file [open $::env(RESULTS_DIR)/meco_shapes.txt w]
+foreach line [lsort [concat $patch_lines [meco_shape_lines $block $near]]] {
+  puts $file $line
+}
+close $file
+puts "Wrote the rectangles of [llength $patch_nets] new nets and [llength $near] held nets near them"
+
+# Write each routed net's wire as the encoder's steps, for the splice
 set file [open $::env(RESULTS_DIR)/meco_wires.tcl w]
 set unrouted {}
 foreach name $patch_nets {

@@ -1,5 +1,7 @@
 # Splice the patch's routed wires into the patched database
 
+source [file join [file dirname [info script]] meco_shapes.tcl]
+
 read_db $::env(RESULTS_DIR)/5_6_meco_patch.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -80,6 +82,42 @@ puts "Spliced the wires of [llength $wires] nets"
 puts "Layers and vias of the new wires:"
 dict for {layer count} $layers {
   puts "  $layer: $count"
+}
+
+# The spliced database must hold the rectangles that the router saw: the
+# new wires as routed and the held nets near them as held. DRU_MECO_SHAPES
+# names another list of rectangles, to show that the comparison fails.
+set shapes_file $::env(RESULTS_DIR)/meco_shapes.txt
+if {[info exists ::env(DRU_MECO_SHAPES)] && $::env(DRU_MECO_SHAPES) ne ""} {
+  set shapes_file $::env(DRU_MECO_SHAPES)
+}
+set file [open $shapes_file]
+set routed_lines [lsort [split [string trim [read $file]] "\n"]]
+close $file
+set compared_nets [lsort -unique [lmap line $routed_lines {lindex $line 0}]]
+set spliced_lines [lsort [meco_shape_lines $block $compared_nets]]
+set only_routed {}
+set only_spliced {}
+foreach line $routed_lines {
+  if {[lsearch -exact -sorted $spliced_lines $line] < 0} {
+    lappend only_routed $line
+  }
+}
+foreach line $spliced_lines {
+  if {[lsearch -exact -sorted $routed_lines $line] < 0} {
+    lappend only_spliced $line
+  }
+}
+puts "Compared [llength $routed_lines] rectangles of [llength $compared_nets] nets with the routing session"
+if {[llength $only_routed] + [llength $only_spliced] > 0} {
+  foreach line [lrange $only_routed 0 19] {
+    puts "  only in the routing session: $line"
+  }
+  foreach line [lrange $only_spliced 0 19] {
+    puts "  only in the spliced database: $line"
+  }
+  utl::error FLW 978 "The spliced database differs from the routing session in\
+    [llength $only_routed] + [llength $only_spliced] rectangles"
 }
 
 write_db $::env(RESULTS_DIR)/5_6_meco.odb
