@@ -479,3 +479,33 @@ routed. A run that decided something has its own record.
      - not run
      - 7,117.9
      - `m1_m5_metal_only_patch.rst <m1_m5_metal_only_patch.rst>`_
+   * - M6
+     - a3877c9 with the held wires' patch rectangles, the splice's comparison and no spacing rule (10e49da without keep-outs), on a rebuild of R17's ECO database (same DEF checksum)
+     - patch routed, spliced and compared; sign-off's routing check
+     - +3.2 (project's session)
+     - not read
+     - +4.5 (FF, project's session)
+     - 0
+     - 7 corner markers (routing check)
+     - 7,117.9
+     - `m6_m8_corner_markers.rst <m6_m8_corner_markers.rst>`_
+   * - M7
+     - as M6 with M6's seven keep-outs
+     - patch routed, spliced and compared; sign-off's routing check
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2 corner markers (routing check)
+     - 7,117.9
+     - `m6_m8_corner_markers.rst <m6_m8_corner_markers.rst>`_
+   * - M8
+     - 10e49da (nine keep-outs), on the rebuild of R17's ECO database
+     - ``make meco`` stages, full sign-off of ``dru-meco``: 26 groups pass; FAIL only on the pending rows of routing and DRC, under which nothing fails, and the open record
+     - +3.2
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 (routing check and DRC deck)
+     - 7,117.9
+     - `m6_m8_corner_markers.rst <m6_m8_corner_markers.rst>`_

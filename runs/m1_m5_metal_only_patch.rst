@@ -160,3 +160,12 @@ The release run of release 1.3 (``make signoff`` from a clean checkout) and
 ``signoff run --release`` on its databases have not been run. M4 was judged
 by the timing group only; its database was overwritten by M5's before the
 other groups ran.
+
+Later
+-----
+
+Trials M6 to M8 (record M6 to M8) found that the path iterator of this
+routing session left out the held wires' patch rectangles, and that with
+them held the router still keeps no corner spacing against special wires;
+the markers were removed by keeping out each marker's own box, and M5's
+rule was dropped.

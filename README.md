@@ -40,18 +40,25 @@ Release 1.3 changes the function in metal alone: a configuration packet whose
 temperature is 0 now sets the configuration error and is never used. `rtl/`
 keeps release 1.2's logic and `eco/` holds the change as patches to a copy;
 `make meco` rebuilds it from release 1.2's hand-off with 22 of its spare
-cells and new wires on M1 to M4 only. It is **not yet signed off**. Trials on
-R17's databases (record M1 to M5) closed timing (M4) and passed equivalence,
-LVS, the frozen base layers and the project's checks (M3), but sign-off still
-finds 11 corner-spacing markers between the new wires and held wires, and no
-release run has been made.
+cells and new wires on M1 to M4 only. It is **not yet signed off**: no
+release run has been made. Trials on R17's databases (record M1 to M5)
+closed timing (M4) and passed equivalence, LVS, the frozen base layers and
+the project's checks (M3), but left corner-spacing markers between the new
+wires and held wires. Trials M6 to M8 on a rebuild of R17's databases (same
+DEF checksum) found the cause, that the router keeps no corner spacing
+against the held wires, and removed the markers by keeping out each
+marker's own box: sign-off's routing check of M8 finds none (record M6 to
+M8). M8's full sign-off passed every group but the record, which waits for
+the release run's figures. Release 1.3's release run, one `make signoff`
+from a clean checkout, has not been made: this machine runs the flow at
+about half R17's speed, so it takes about five hours.
 
-![Release 1.3 patch, trial M3](doc/images/patch.png)
+![Release 1.3 patch, trial M8](doc/images/patch.png)
 
-The patch of trial M3 on release 1.2's layout, from `make picture-patch`: the
+The patch of trial M8 on release 1.2's layout, from `make picture-patch`: the
 used spares in red and the new wires on M2 (blue), M3 (green) and M4 (orange)
-between the configuration registers at the top and the error register at the
-bottom. Trial M4 moved some of the gates between clusters 16 and 17.
+between the configuration registers and clusters 16 and 17 at the top and the
+error register with cluster 02 at the bottom.
 
 ## Releases
 
@@ -64,24 +71,26 @@ bottom. Trial M4 moved some of the gates between clusters 16 and 17.
 Each release builds at its commit with the command under "Using the
 repository". Release 1.0 and release 1.1 are compared in record R11. Release
 1.3 has no commit yet; the table of release 1.2 against release 1.3 below
-comes from trials on R17's databases and is replaced by the release run's
-figures when it has run.
+comes from trial M8 on a rebuild of R17's databases (record M6 to M8), at
+commit 10e49da, and is replaced by the release run's figures when it has
+run.
 
-| Figure | Release 1.2 (R17, after the Vt-recovery ECO) | Release 1.3 (trials M3 and M4) |
+| Figure | Release 1.2 (R17, after the Vt-recovery ECO) | Release 1.3 (trial M8) |
 |---|---|---|
 | Function | a temperature-0 packet is used, so every later pixel reads disparity 15.5 | a temperature-0 packet sets bit 1 of `status_err` and is never used |
 | Spares used and left | none, 500 left | 22 used (clusters 16, 17 and 02), 478 left |
-| Placed cells | 51,820 | 51,820, none added, removed, resized or moved (M3's frozen check) |
-| Standard-cell area | 7,117.9 um2 | 7,117.9 um2 (M3) |
-| Nets routed again | none | 50: 21 existing nets whose pins changed, 22 new nets and 7 tie nets (M3, M4) |
-| Layers changed | none | M1 to M4 and V1 to V3; M5 to M9 and V4 to V8 unchanged (M3's frozen check) |
-| Setup at SS | +3.2 ps | +3.2 ps, the same lane path (M4) |
-| Hold at FF | +4.4 ps | +4.4 ps (M4) |
-| Power on the workload | 48.32 mW | 48.32 mW (M3) |
-| Standard-cell leakage at TT | 86.74 uW | 86.74 uW (M3; the spares were already counted) |
-| Vt mix, SLVT, LVT and RVT | 7.8%, 61.2%, 31.0% | 7.8%, 61.2%, 31.0% (M3) |
-| Static IR drop | 0.89% | 0.89% (M3) |
-| Routing and DRC | clean | 11 corner-spacing markers on M2 and M3 (M3), open |
+| Placed cells | 51,820 | 51,820, none added, removed, resized or moved (goals) |
+| Standard-cell area | 7,117.9 um2 | 7,117.9 um2 |
+| Nets routed again | none | 50: 21 existing nets whose pins changed, 22 new nets and 7 tie nets (goal: at most 50) |
+| Layers changed | none | M1 to M4 and V1 to V3; M5 to M9 and V4 to V8 unchanged (`[frozen]`, 17 of 17) |
+| New wires | none | 769 um (M2 142, M3 249, M4 377), 195 VIA12, 554 VIA23, 407 VIA34 |
+| Setup at SS | +3.2 ps | +3.2 ps, the same path; +146.2 ps into `pending`, the worst through a used spare |
+| Hold at FF | +4.4 ps | +4.4 ps; +79.4 ps into `pending` |
+| Power on the workload | 48.32 mW | 48.32 mW |
+| Standard-cell leakage at TT | 86.74 uW | 86.74 uW (the spares were already counted) |
+| Vt mix, SLVT, LVT and RVT | 7.8%, 61.2%, 31.0% | 7.8%, 61.2%, 31.0% |
+| Static IR drop | 0.89% | 0.89% |
+| Routing and DRC | clean | clean: routing check and DRC deck pass, LVS passes |
 
 | Figure | Release 1.1 (R11) | Release 1.2 (R17) |
 |---|---|---|
@@ -175,7 +184,8 @@ Closed:
   metal-only flow `make meco` with its own sign-off configuration
   `signoff/dru_meco.toml` (`[frozen]` on the ECO's database, goals of no
   added, removed, resized or moved cell and at most 50 nets routed again).
-  Its sign-off is open, see below.
+  Trial M8 passed it but for the record; the release run is open, see
+  below.
 - Hand-off views of the ECO's database with `make views`: GDS, the LEF
   abstract of the L, Liberty at SS and FF, the netlist, SPEF, SDC of both
   modes and the Vt-mix and leakage report.
@@ -216,17 +226,24 @@ Open:
   the ten worst paths, what limits them and what to change first. The ECO's
   reroute of every net moved the worst setup by 4.8 ps in R17 and by 55 ps in
   R15, where a cloned buffer caused it (record R15).
-- Release 1.3 is not signed off. Trials M1 to M5 (record M1 to M5) built the
-  patch on R17's databases. M4 closes timing, and M3, with the same logic and
-  routing method but some gates in the other cluster, passed equivalence,
-  LVS, the frozen check and the project's checks. The router holds no corner spacing against the held wires, and
-  sign-off's routing check and DRC find 11 and 4 corner markers on M2 and M3.
-  M5 routed the patch's nets at twice the minimum spacing on M3 and M4 and
-  was stopped unfinished at 90 router violations after seven passes. `make signoff` of release 1.3 from a
-  clean checkout and `signoff run --release` on `dru-meco` have not run, and
-  `runs/signoff.csv` holds no `dru-meco` figures yet, so its record check
-  fails until that run records them. `signoff/pending` lists these three
-  misses of `dru-meco` (routing, DRC, record); `dru` and `dru-eco` have none.
+- Release 1.3 is not signed off: its release run, one uninterrupted
+  `make signoff SIGNOFF_ARGS=--record` from a clean checkout and then
+  `signoff run signoff/dru_meco.toml --release` on its databases, has not
+  been made. On this machine it takes about five hours (the flow ran at half
+  R17's speed in the rebuild of record M6 to M8), with nothing heavy beside
+  it. Trial M8 at commit 10e49da passed every group of `dru-meco`'s
+  sign-off but the record. The corner-spacing markers of trials M3 and M6
+  came from the router, which keeps no corner spacing against the held
+  (special) wires; the routing session now holds every wire with the
+  router's patch rectangles, the splice compares both sessions' rectangles,
+  and nine keep-outs, each one marker's own box, are committed with the
+  script that made them. `runs/signoff.csv` holds no `dru-meco` figures yet,
+  so its record check fails until that run records them; `signoff/pending`
+  lists that one miss (`dru`
+  and `dru-eco` have none), and the release commit removes it.
+- The keep-outs are data for this base and this route: a change of the
+  patch or of the base's wires needs new rounds judged by sign-off's routing
+  check. The router's corner rule against special wires is not fixed.
 - The timing views carry no OCV and no shift mode, and every figure that
   rests on the typical-only SRAM views is an estimate (integration notes).
 
@@ -249,7 +266,9 @@ kit of the flow, and `signoff`, the project's sign-off command.
 | `make hold-report` | hold buffers by what they feed and what feeds them, and the scan hops by clock leaf, after each stage that repairs hold |
 | `make spare-report` | spare cells of a database (`SPARE_ODB`) by kind and cluster, the largest distance from a register to a cluster, and the checks on ties, dont_touch and keep-outs |
 | `make signoff` | the closed layout to GDS and its Vt-recovery ECO, the sign-off command on both configurations, the project's own checks on both databases, the views, the hold-buffer report and the spare report on both databases, then release 1.3's patch, sign-off of `dru-meco` and the project's checks and views on the patched database: 22 steps that all run (14 at release 1.2, 12 at 1.1, 11 at 1.0); `SIGNOFF_ARGS=--record` records the figures |
-| `make meco` | release 1.3's metal-only patch on the ECO's database (variant `meco`): base checksum, patched synthesis, the changed registers proved, the spares rewired, the patch proved against the patched synthesis, the changed nets routed with all other wires held, and the final steps |
+| `make meco` | release 1.3's metal-only patch on the ECO's database (variant `meco`): base checksum, patched synthesis, the changed registers proved, the spares rewired, the patch proved against the patched synthesis, the changed nets routed with all other wires held (with their patch rectangles) and the committed keep-outs, the splice with its comparison of both sessions' rectangles, and the final steps |
+| `make meco-keepouts` | adds the corner-spacing markers of sign-off's routing check of a spliced trial database (`MECO_KEEPOUT_ROUTING`, its routing folder) to the patch route's keep-outs in `flow/dru/meco_keepouts.txt`, each as its own box on its layer |
+| `make meco-paths` | the paths through the used spares of the patched database, setup at slow and hold at fast, one corner a session: the design's worst, each spare's worst, and in full the worst through any used spare and through the fail net into the error register |
 | `make meco-sim`, `make meco-four-state`, `make meco-signoff-ci`, `make meco-zero-mutant` | the bench, four-state simulation and sign-off of the sources on the patched copy in `build/meco`, and the zero-test mutant that the new segments must catch |
 | `make views` | the hand-off views of the ECO's database, and `make check-lef`; `VIEWS_VARIANT=base` for the closed design |
 | `make picture` | the layout picture of a database; `PICTURE_ARGS='--spares 25'` marks the spare clusters |
