@@ -57,12 +57,19 @@ database, as ordinary wires, and stops with error FLW-0978 if one rectangle
 differs. In M6 it compared 264,595 rectangles of 4,057 nets (49 routed new
 nets and 4,008 held ones; the fiftieth new net, the tie net
 ``spare_17_low_0``, keeps only its tie cell and has no wire) and found them
-equal. The check was seen to fail once: with one rectangle of ``_00425_`` on
+equal. The check was seen to fail: with one rectangle of ``_00425_`` on
 M3 lengthened by 10 nm in a copy of the list (``DRU_MECO_SHAPES``), the splice
 of M6 stopped::
 
   only in the routing session: _00425_ M3 139104 77634 139122 78166
   only in the spliced database: _00425_ M3 139104 77634 139122 78156
+  [ERROR FLW-0978] The spliced database differs from the routing session in 1 + 1 rectangles
+
+and with one held rectangle of ``net10338`` lengthened by 10 nm, the splice
+of M8 stopped the same way::
+
+  only in the routing session: net10338 M3 139572 78912 139590 79318
+  only in the spliced database: net10338 M3 139572 78912 139590 79308
   [ERROR FLW-0978] The spliced database differs from the routing session in 1 + 1 rectangles
 
 **(c) holds.** M6 routed trial M4's gate table with the full held shapes and
@@ -304,3 +311,8 @@ takes about five hours, which was not left after the rebuild and the three
 rounds. The release run routes once with the nine committed boxes. M8's
 route is what the committed flow does on R17's base, but the release run's
 own route is what signs off.
+
+The keep-outs fit this
+base and this route: a change of the patch or of the base's wires needs new
+rounds judged by sign-off's routing check, since the router's corner rule
+against special wires is avoided, not mended.
