@@ -300,8 +300,7 @@ CI (``.ci/run`` on a clean clone of commit 10e49da, with an empty HOME)
 passed: ``ci: 14 passed, 0 failed`` in 1,992 s, over its 20-minute aim, with
 M8's full sign-off at 8 jobs sharing the machine for most of it. On commit
 6099f1a, with nothing beside it, it passed again (14 passed, 0 failed) in
-1,808 s: over the 20-minute aim by 10 minutes on this machine, where the
-earlier CI of commit 0a4fee6 took 985 s.
+1,808 s: over the 20-minute aim by 10 minutes on this machine.
 
 What was not run
 ----------------
