@@ -31,3 +31,19 @@ dru-eco,setup_slack_ns,0.003196
 dru-eco,synth_cells,46790
 dru-eco,timed_endpoints,26822
 dru-eco,wire_length_um,389454
+dru-meco,bench_cycles_per_pixel,8
+dru-meco,bench_lanes,4
+dru-meco,bench_latency_cycles,82
+dru-meco,cell_area_um2,7117.91
+dru-meco,core_area_um2,35716.6
+dru-meco,die_area_um2,36131.8
+dru-meco,excepted_endpoints,0
+dru-meco,exceptions,2
+dru-meco,hold_slack_ns,0.004448
+dru-meco,lane_cycles_per_pixel,32
+dru-meco,period_ns,0.889
+dru-meco,power_mw,48.3229
+dru-meco,setup_slack_ns,0.003196
+dru-meco,synth_cells,46891
+dru-meco,timed_endpoints,26822
+dru-meco,wire_length_um,390009
