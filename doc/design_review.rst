@@ -9,7 +9,9 @@ reading of that release's plan against the requirements, the sources and the
 sign-off command's notes. Cases F1 to F5 came from a reading of the plan to
 finish release 1.3 (the corner-spacing markers of the patch's new wires and
 the release run) against the requirements, the sources, the run record of
-trials M1 to M5 and the sign-off command's notes. Each row gives the failing case, its severity, the
+trials M1 to M5 and the sign-off command's notes, and cases F6 and F7 from a
+reading of the release run's plan against the run record of trials M6 to
+M8. Each row gives the failing case, its severity, the
 fix and the test or run that covers it. The bench runs are named as in
 ``design.json``.
 
@@ -348,3 +350,28 @@ fix and the test or run that covers it. The bench runs are named as in
        with nothing heavy beside it; otherwise the fix and its records land
        and the release run is left for the next session.
      - the release run's record, with its start and end times
+   * - F6
+     - On a machine that runs the flow at half R17's speed (record M6 to M8:
+       3 h 19 min to the Vt-recovery ECO, against 83 min), the 22 steps of
+       ``make signoff`` take about six and a half hours and the release bars
+       about 40 minutes more: a release run started late in a working day,
+       or beside other heavy work, does not end within it.
+     - high
+     - The release commit holds only the removal of the last pending row, and
+       the release run starts within the first quarter hour of a working
+       day, in a fresh clone with an empty build folder, with nothing heavy
+       beside it; the records are written while it runs. If the bars cannot end by
+       the sixth hour, the run's record lands and the bars follow on the next
+       working day on the same build folder.
+     - the release run's record, with its start and end times by step
+   * - F7
+     - Nothing shows that the release run's route is trial M8's. M8's clean
+       routing list and picture carry over to the release only if the
+       release run's patched and routed database is M8's.
+     - medium
+     - The record gives the release run's DEF checksums of the base (against
+       R17's) and of the patched, routed database (against M8's). If the
+       latter differs, only the release run's own lists count, and the
+       picture is drawn again from its database.
+     - ``make meco-base-check`` and the patched DEF's checksum in the release
+       run's record

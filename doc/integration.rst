@@ -233,11 +233,16 @@ final database, whose DEF must match release 1.2's checksum
        in every register of ``u_config``, with ``scan_en`` at 0
    * - ``meco-route``
      - ``flow/dru/meco_route.tcl`` reads the patched DEF in a session of its
-       own, turns every other routed net into special wires, and routes the
-       changed nets on M2 to M4 (M1 at the pins)
+       own, turns every other routed net into special wires with the
+       router's patch rectangles, blocks the boxes listed in
+       ``flow/dru/meco_keepouts.txt`` (each the box of one corner-spacing
+       marker of an earlier route, on its own layer), and routes the changed
+       nets on M2 to M4 (M1 at the pins)
    * - ``meco-splice``
      - ``flow/dru/meco_splice.tcl`` replays those wires into the patched
-       database, which the stock final steps then report and stream
+       database, compares the rectangles of the new nets and of the held
+       nets near them with the routing session's and stops on any
+       difference, and the stock final steps then report and stream it
 
 Only cells that a fix uses lose ``dont_touch`` while they are edited, and so
 do the tie nets that the fix edits. Both get the flag back before the
@@ -247,6 +252,13 @@ own output near the fix, rather than a long buffered trunk. The stage stops
 with the kind and the clusters searched when the spares within reach cannot
 build a gate. ``make spare-report`` on the patched database lists the used
 spares apart from the unused ones.
+
+The router keeps its ordinary spacing to the held wires but not the corner
+spacing of M2 and M3, so the keep-outs fit one base and one route. A fix
+that changes the patch or the base's wires needs new keep-outs: route,
+judge the spliced database with sign-off's routing check, and add its
+corner-spacing markers with ``make meco-keepouts``, until that check finds
+none.
 
 Hand-off views
 --------------

@@ -509,3 +509,23 @@ routed. A run that decided something has its own record.
      - 0 (routing check and DRC deck)
      - 7,117.9
      - `m6_m8_corner_markers.rst <m6_m8_corner_markers.rst>`_
+   * - R18
+     - e6229eb, from a clean checkout with an empty build folder
+     - ``make signoff SIGNOFF_ARGS=--record``, 22 steps, 0 failed: SIGNOFF PASS for ``dru``, ``dru-eco`` and ``dru-meco``; base DEF equal to R17's, patched DEF equal to M8's
+     - +2.6 (closed), +3.2 (ECO), +3.2 (patch)
+     - 0
+     - +3.7 (closed, FF), +4.4 (ECO, FF), +4.4 (patch, FF)
+     - 0
+     - 0 (routing check and DRC deck)
+     - 7,117.9
+     - `r18_release_1_3.rst <r18_release_1_3.rst>`_
+   * - R18R
+     - e6229eb on R18's databases
+     - ``signoff run signoff/dru_meco.toml --release``: SIGNOFF PASS, 30 groups, record 18 of 18
+     - +3.2
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 7,117.9
+     - `r18_release_1_3.rst <r18_release_1_3.rst>`_

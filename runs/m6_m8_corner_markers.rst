@@ -311,7 +311,8 @@ been run: on this machine the flow ran at half R17's speed, so that run
 takes about five hours, which was not left after the rebuild and the three
 rounds. The release run routes once with the nine committed boxes. M8's
 route is what the committed flow does on R17's base, but the release run's
-own route is what signs off.
+own route is what signs off. (The release run was made later as run R18,
+whose patched and routed DEF equals M8's; record R18.)
 
 The keep-outs fit this
 base and this route: a change of the patch or of the base's wires needs new

@@ -18,8 +18,9 @@ SRAM.
 
 The RTL is frozen at commit d750f68, and the outline at 224.910 x 160.650 um
 with a notch of 89.964 x 64.260 um from (134.946, 96.390), a die bounding box
-of 36,132 um2. The design handed over is the Vt-recovery ECO of the closed
-database. Its hand-off views are described in the integration notes.
+of 36,132 um2. The design handed over is, from release 1.3, the metal-only
+patch of the Vt-recovery ECO's database (release 1.2 handed over that ECO).
+Its hand-off views are described in the integration notes.
 
 The closed design (configuration `dru`) and its Vt-recovery ECO (`dru-eco`) are
 **signed off** in release 1.2: run R17, one uninterrupted `make signoff` from a
@@ -40,25 +41,24 @@ Release 1.3 changes the function in metal alone: a configuration packet whose
 temperature is 0 now sets the configuration error and is never used. `rtl/`
 keeps release 1.2's logic and `eco/` holds the change as patches to a copy;
 `make meco` rebuilds it from release 1.2's hand-off with 22 of its spare
-cells and new wires on M1 to M4 only. It is **not yet signed off**: no
-release run has been made. Trials on R17's databases (record M1 to M5)
-closed timing (M4) and passed equivalence, LVS, the frozen base layers and
-the project's checks (M3), but left corner-spacing markers between the new
-wires and held wires. Trials M6 to M8 on a rebuild of R17's databases (same
-DEF checksum) found the cause, that the router keeps no corner spacing
-against the held wires, and removed the markers by keeping out each
-marker's own box: sign-off's routing check of M8 finds none (record M6 to
-M8). M8's full sign-off passed every group but the record, which waits for
-the release run's figures. Release 1.3's release run, one `make signoff`
-from a clean checkout, has not been made: this machine runs the flow at
-about half R17's speed, so it takes about five hours.
+cells and new wires on M1 to M4 only. Release 1.3 (configuration
+`dru-meco`) is **signed off**: run R18, one uninterrupted `make signoff`
+from a clean checkout of commit e6229eb at 8 threads, rebuilt release 1.2's
+databases with R17's DEF checksum and recorded figures, gave SIGNOFF PASS
+for `dru`, `dru-eco` and `dru-meco` and ended with 0 of 22 steps failed
+(5 h 35 min on this machine), and `signoff run signoff/dru_meco.toml
+--release` passed on its databases (R18R). The trials before it are in
+records M1 to M5 (the patch, its timing and equivalence) and M6 to M8 (the
+cause of the corner-spacing markers between the new wires and the held
+wires, and the nine keep-outs that leave none).
 
-![Release 1.3 patch, trial M8](doc/images/patch.png)
+![Release 1.3 patch, runs M8 and R18](doc/images/patch.png)
 
-The patch of trial M8 on release 1.2's layout, from `make picture-patch`: the
-used spares in red and the new wires on M2 (blue), M3 (green) and M4 (orange)
-between the configuration registers and clusters 16 and 17 at the top and the
-error register with cluster 02 at the bottom.
+The patch on release 1.2's layout, from `make picture-patch` on trial M8's
+database, whose patched and routed DEF has the same checksum as run R18's
+(record R18): the used spares in red and the new wires on M2 (blue), M3
+(green) and M4 (orange) between the configuration registers and clusters 16
+and 17 at the top and the error register with cluster 02 at the bottom.
 
 ## Releases
 
@@ -67,30 +67,32 @@ error register with cluster 02 at the bottom.
 | 1.0 | 72fd051 | R9, uninterrupted `make signoff` from a clean checkout; `signoff --release` on its databases: R9R | the closed design and its Vt-recovery ECO, both signed off; views from the ECO's database |
 | 1.1 | 01ce63f | R11, uninterrupted `make signoff` from a clean checkout; repeated exactly by R16, and `signoff --release` on R16's databases: R16R | release 1.0 with the hold buffers recovered: 2,129 instead of 8,178, standard-cell area 7,001.4 instead of 7,440.3 um2; RTL, testbench, outline, pins and limits unchanged |
 | 1.2 | 66f9e3b | R17, uninterrupted `make signoff` from a clean checkout; `signoff --release` on its databases: R17R | release 1.1 with spare cells placed after global placement and their report in `make signoff` and CI, the leaf split after the tree past the tree builder's dummy loads, and the ECO's setup repair kept to cell changes; RTL, testbench, outline, pins and limits unchanged |
+| 1.3 | e6229eb | R18, uninterrupted `make signoff` from a clean checkout (22 steps); `signoff --release` on its `dru-meco` databases: R18R | release 1.2's layout with a metal-only patch: a temperature-0 packet sets the configuration error; 22 spares used, 50 nets routed again on M1 to M4, M5 to M9 unchanged; `rtl/`, testbench, outline, pins and limits unchanged |
 
 Each release builds at its commit with the command under "Using the
 repository". Release 1.0 and release 1.1 are compared in record R11. Release
-1.3 has no commit yet; the table of release 1.2 against release 1.3 below
-comes from trial M8 on a rebuild of R17's databases (record M6 to M8), at
-commit 10e49da, and is replaced by the release run's figures when it has
-run.
+1.2 and release 1.3 are compared below with the figures of run R18 (record
+R18): its `dru-eco` database is release 1.2's (R17's DEF checksum, R17's
+recorded figures), its `dru-meco` database release 1.3's.
 
-| Figure | Release 1.2 (R17, after the Vt-recovery ECO) | Release 1.3 (trial M8) |
+| Figure | Release 1.2 (Vt-recovery ECO, R18 equal to R17) | Release 1.3 (metal-only patch, R18) |
 |---|---|---|
 | Function | a temperature-0 packet is used, so every later pixel reads disparity 15.5 | a temperature-0 packet sets bit 1 of `status_err` and is never used |
-| Spares used and left | none, 500 left | 22 used (clusters 16, 17 and 02), 478 left |
+| Spares used and left | none, 500 left; at least 17 spare gates and 3 spare flops within 25 um of every register | 22 used (clusters 17, 16 and 02), 478 left; at least 4 unused spare gates and 3 spare flops within 25 um of every register |
 | Placed cells | 51,820 | 51,820, none added, removed, resized or moved (goals) |
 | Standard-cell area | 7,117.9 um2 | 7,117.9 um2 |
 | Nets routed again | none | 50: 21 existing nets whose pins changed, 22 new nets and 7 tie nets (goal: at most 50) |
 | Layers changed | none | M1 to M4 and V1 to V3; M5 to M9 and V4 to V8 unchanged (`[frozen]`, 17 of 17) |
 | New wires | none | 769 um (M2 142, M3 249, M4 377), 195 VIA12, 554 VIA23, 407 VIA34 |
 | Setup at SS | +3.2 ps | +3.2 ps, the same path; +146.2 ps into `pending`, the worst through a used spare |
-| Hold at FF | +4.4 ps | +4.4 ps; +79.4 ps into `pending` |
+| Setup at FF | +244.2 ps | +244.2 ps |
+| Hold at SS | +14.0 ps | +14.0 ps |
+| Hold at FF | +4.4 ps | +4.4 ps; +79.4 ps into `pending`, the worst through a used spare |
 | Power on the workload | 48.32 mW | 48.32 mW |
 | Standard-cell leakage at TT | 86.74 uW | 86.74 uW (the spares were already counted) |
 | Vt mix, SLVT, LVT and RVT | 7.8%, 61.2%, 31.0% | 7.8%, 61.2%, 31.0% |
 | Static IR drop | 0.89% | 0.89% |
-| Routing and DRC | clean | clean: routing check and DRC deck pass, LVS passes |
+| Routing, DRC and LVS | pass | pass: 0 opens, violations or shorts; the deck's 258 rules; LVS |
 
 | Figure | Release 1.1 (R11) | Release 1.2 (R17) |
 |---|---|---|
@@ -114,8 +116,10 @@ run.
 
 ## Targets and results
 
-Figures of release 1.2 (run R17); those of release 1.1 are in the table above
-and in record R11, those of release 1.0 in record R9.
+Figures of release 1.2 (run R17). Release 1.3 (run R18) keeps every one of
+them, with the differences in the table of release 1.2 against 1.3 above;
+those of release 1.1 are in the table above and in record R11, those of
+release 1.0 in record R9.
 
 | Target (the specification's) | Closed design | After the Vt-recovery ECO | Source |
 |---|---|---|---|
@@ -137,7 +141,8 @@ and in record R11, those of release 1.0 in record R9.
 | Standard-cell leakage at TT, 0.7 V, 25 C, before and after the ECO (information) | 97.14 uW (SRAMs 773.40 uW, estimate) | 86.74 uW, -10.7% (SRAMs unchanged) | `make vt-eco-report`, run R17 |
 
 Runs are listed in [runs/README.rst](runs/README.rst), and the sign-off
-figures of R17 are recorded in `runs/signoff.csv`.
+figures of R18 (`dru` and `dru-eco` equal to R17's, and `dru-meco`) are
+recorded in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -184,11 +189,14 @@ Closed:
   metal-only flow `make meco` with its own sign-off configuration
   `signoff/dru_meco.toml` (`[frozen]` on the ECO's database, goals of no
   added, removed, resized or moved cell and at most 50 nets routed again).
-  Trial M8 passed it but for the record; the release run is open, see
-  below.
+  Signed off in release 1.3 (run R18, bars R18R).
 - Hand-off views of the ECO's database with `make views`: GDS, the LEF
   abstract of the L, Liberty at SS and FF, the netlist, SPEF, SDC of both
-  modes and the Vt-mix and leakage report.
+  modes and the Vt-mix and leakage report; release 1.3's views are those of
+  the patched database (`make views VIEWS_VARIANT=meco`, a step of
+  `make signoff`), each timing view written in a session of its own corner;
+  they hold no Vt-mix report of their own (the patch's `make vt-mix` gives
+  the ECO's figures, record R18).
 
 Open:
 - The spares and the leaf split cost hold buffers: release 1.2 places 2,332
@@ -226,24 +234,16 @@ Open:
   the ten worst paths, what limits them and what to change first. The ECO's
   reroute of every net moved the worst setup by 4.8 ps in R17 and by 55 ps in
   R15, where a cloned buffer caused it (record R15).
-- Release 1.3 is not signed off: its release run, one uninterrupted
-  `make signoff SIGNOFF_ARGS=--record` from a clean checkout and then
-  `signoff run signoff/dru_meco.toml --release` on its databases, has not
-  been made. On this machine it takes about five hours (the flow ran at half
-  R17's speed in the rebuild of record M6 to M8), with nothing heavy beside
-  it. Trial M8 at commit 10e49da passed every group of `dru-meco`'s
-  sign-off but the record. The corner-spacing markers of trials M3 and M6
-  came from the router, which keeps no corner spacing against the held
-  (special) wires; the routing session now holds every wire with the
-  router's patch rectangles, the splice compares both sessions' rectangles,
-  and nine keep-outs, each one marker's own box, are committed with the
-  script that made them. `runs/signoff.csv` holds no `dru-meco` figures yet,
-  so its record check fails until that run records them; `signoff/pending`
-  lists that one miss (`dru`
-  and `dru-eco` have none), and the release commit removes it.
+- A full release run takes 5 h 35 min on this machine (R18), against
+  2 h 16 min for release 1.2's 14 steps on a faster one (R17), and the
+  release bars about 40 minutes more. `signoff/pending` is empty.
+- The patch uses 13 of cluster 17's spare gates, so the registers beside it
+  now reach at least 4 unused spare gates within 25 um, not 17 (record R18).
+  No second fix has been tried.
 - The keep-outs are data for this base and this route: a change of the
   patch or of the base's wires needs new rounds judged by sign-off's routing
-  check. The router's corner rule against special wires is not fixed.
+  check (integration notes). The router's corner rule against special wires
+  is not fixed, only avoided.
 - The timing views carry no OCV and no shift mode, and every figure that
   rests on the typical-only SRAM views is an estimate (integration notes).
 
