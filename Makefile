@@ -24,15 +24,13 @@ cases:
 -include flow/vt_eco.mk
 -include tests/fourstate/fourstate.mk
 -include tests/scan/scan.mk
--include eco/eco.mk
--include flow/meco.mk
 
 # Sign-off of the sources and the bench. The goals wait for make signoff,
 # because the outline's die-area goal is measured on the routed database.
 signoff-ci:
 	signoff run signoff/dru.toml --only lock,design,bench,coverage,mutants
 
-CI_STEPS = signoff-ci ci-place early check-floorplan check-floorplan-bad check-place-bad hold-report-bad spare-report-placed spare-report-bad four-state four-state-bad meco-four-state meco-signoff-ci meco-zero-mutant
+CI_STEPS = signoff-ci ci-place early check-floorplan check-floorplan-bad check-place-bad hold-report-bad spare-report-placed spare-report-bad four-state four-state-bad
 
 # The spare stage's report on the globally placed database
 spare-report-placed:
@@ -55,14 +53,6 @@ picture:
 	DRU_ODB=$(PICTURE_ODB) DRU_DUMP=build/picture/layout.tsv openroad -no_init -no_splash -exit scripts/layout_dump.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py --dump build/picture/layout.tsv --out $(PICTURE_PNG) $(PICTURE_ARGS)
 
-# The metal-only patch: used spares in red and its new wires by layer
-picture-patch:
-	mkdir -p build/picture
-	DRU_ODB=$(MECO_RESULTS)/6_final.odb DRU_DUMP=build/picture/patch.tsv DRU_PATCH_NETS=$(MECO_RESULTS)/meco_nets.txt \
-		openroad -no_init -no_splash -exit scripts/layout_dump.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py --dump build/picture/patch.tsv --out doc/images/patch.png \
-		--zoom 105 5 180 95 --width 600
-
 # Vt mix and standard-cell leakage at TT of a database
 VT_ODB ?= build/flow/results/asap7/dru/base/6_final.odb
 
@@ -75,8 +65,7 @@ vt-mix-bad:
 	grep "^FAIL RVT .* is under 30.0%" build/vt-mix-bad.log
 
 # Full sign-off: the closed layout and its Vt-recovery ECO from a clean
-# checkout, the command on both and the project's own checks, then release
-# 1.3's metal-only patch on the ECO's database, its own sign-off and checks
+# checkout, the command on both and the project's own checks
 SIGNOFF_VARIANT ?= base
 SIGNOFF_RESULTS = build/flow/results/asap7/dru/$(SIGNOFF_VARIANT)
 ECO_RESULTS = build/flow/results/asap7/dru/eco
@@ -103,13 +92,5 @@ signoff: gds
 	$(SIGNOFF_MAKE) hold-report || failed=$$((failed + 1)); \
 	$(SIGNOFF_MAKE) spare-report SPARE_ODB=$(SIGNOFF_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
 	$(SIGNOFF_MAKE) spare-report SPARE_ODB=$(ECO_RESULTS)/6_final.odb FLOW_VARIANT=eco || failed=$$((failed + 1)); \
-	$(SIGNOFF_MAKE) meco || failed=$$((failed + 1)); \
-	signoff run signoff/dru_meco.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	$(SIGNOFF_MAKE) scan-shift DRU_ODB=$(MECO_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
-	DRU_RVT_MIN=30 $(SIGNOFF_MAKE) vt-mix VT_ODB=$(MECO_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
-	$(SIGNOFF_MAKE) check-floorplan PLACED=$(MECO_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
-	$(SIGNOFF_MAKE) hold-report FLOW_VARIANT=meco HOLD_STAGES=6_final || failed=$$((failed + 1)); \
-	$(SIGNOFF_MAKE) spare-report SPARE_ODB=$(MECO_RESULTS)/6_final.odb FLOW_VARIANT=meco || failed=$$((failed + 1)); \
-	$(SIGNOFF_MAKE) views VIEWS_VARIANT=meco || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 22 steps failed"; \
+	echo "signoff: $$failed of 14 steps failed"; \
 	test $$failed -eq 0

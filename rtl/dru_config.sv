@@ -50,6 +50,7 @@ module dru_config (
   logic          switch_now;
   logic          bank_after_switch;
   logic          error_set;
+  logic          complete_bad;
 
   logic          config_beat;
   logic          data_beat;
@@ -71,6 +72,11 @@ module dru_config (
   assign beat_index = opening ? 2'd0 : packet_index;
   assign write_bank = opening ? !bank_after_switch : packet_bank;
   assign beat_written = config_beat & !row_open & (opening | (packet_state == PACKET_OPEN));
+
+  // Refuse a complete packet whose temperature is 0. The check reads the
+  // written register in the cycle after the last beat, so bit 1 rises an
+  // edge later than for a packet of the wrong length.
+  assign complete_bad = (packet_state == PACKET_COMPLETE) & (temperature[8*packet_bank +: 8] == 8'd0);
 
   // Decode packet beats and the data beat after a packet
   always_comb begin
@@ -127,6 +133,11 @@ module dru_config (
         pending_next = 1'b0;
       end
       packet_state_next = PACKET_IDLE;
+    end
+
+    if (complete_bad) begin
+      error_set = 1'b1;
+      pending_next = 1'b0;
     end
   end
 
