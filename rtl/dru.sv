@@ -53,6 +53,8 @@ module dru #(
   logic [15:0]           temperature;
   logic                  current_bank;
   logic                  bank_switch;
+  logic                  packet_hold;
+  logic                  temperature_read;
 
   // Pixel issue
   logic                  pix_valid;
@@ -136,6 +138,11 @@ module dru #(
     .beat_user    (cost_user),
     .row_open     (cost_row_open),
     .bank_switch  (bank_switch),
+    .issue_valid  (pix_valid),
+    .issue_bank   (pix_bank),
+    .read_valid   (temperature_read),
+    .read_bank    (b_bank),
+    .packet_hold  (packet_hold),
     .range_table  (range_table),
     .temperature  (temperature),
     .current_bank (current_bank),
@@ -156,6 +163,7 @@ module dru #(
     .cost_last     (cost_last),
     .cost_user     (cost_user),
     .cost_row_open (cost_row_open),
+    .packet_hold   (packet_hold),
     .guide_tvalid  (guide_tvalid),
     .guide_tready  (guide_tready),
     .guide_tdata   (guide_tdata),
@@ -229,6 +237,9 @@ module dru #(
     .b_bank      (b_bank),
     .b_tag       (b_tag)
   );
+
+  // The softmax reads the temperature with a pixel's last blended group
+  assign temperature_read = b_valid & (b_index == INDEX_BITS'(dru_pkg::pixel_cycles(LANES) - 1));
 
   // Softmax stage
   dru_softmax #(

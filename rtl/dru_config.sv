@@ -14,6 +14,13 @@ module dru_config (
 
   input  logic          bank_switch,
 
+  // pixels issued and pixels whose temperature is read
+  input  logic          issue_valid,
+  input  logic          issue_bank,
+  input  logic          read_valid,
+  input  logic          read_bank,
+  output logic          packet_hold,
+
   output logic [1023:0] range_table,
   output logic [15:0]   temperature,
   output logic          current_bank,
@@ -38,6 +45,7 @@ module dru_config (
 
   localparam logic [511:0] DEFAULT_RANGE = default_range();
   localparam logic [7:0] DEFAULT_TEMPERATURE = 8'd16;
+  localparam int FLIGHT_BITS = dru_pkg::count_width(dru_pkg::QUEUE_DEPTH + 1);
 
   packet_state_t packet_state;
   packet_state_t packet_state_next;
@@ -58,6 +66,7 @@ module dru_config (
   logic [1:0]    beat_index;
   logic          write_bank;
   logic          beat_written;
+  logic [1:0]    bank_busy;
 
 
   assign config_beat = beat_valid & beat_user[1];
@@ -72,6 +81,28 @@ module dru_config (
   assign beat_index = opening ? 2'd0 : packet_index;
   assign write_bank = opening ? !bank_after_switch : packet_bank;
   assign beat_written = config_beat & !row_open & (opening | (packet_state == PACKET_OPEN));
+
+  // Count pixels between issue and their temperature read, by bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_flight
+    logic [FLIGHT_BITS-1:0] in_flight;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        in_flight <= '0;
+      end else begin
+        in_flight <= in_flight + FLIGHT_BITS'(issue_valid & (issue_bank == bank))
+                               - FLIGHT_BITS'(read_valid & (read_bank == bank));
+      end
+    end
+
+    assign bank_busy[bank] = (in_flight != '0);
+  end
+
+  // Hold packet beats while earlier pixels still read the bank that a new
+  // packet would write. After a frame of one row, or a packet after the
+  // first row, a packet's first beat can leave the skid with the switch,
+  // before the last pixels of the frame before have read their temperature.
+  assign packet_hold = bank_busy[!bank_after_switch];
 
   // Refuse a complete packet whose temperature is 0. The check reads the
   // written register in the cycle after the last beat, so bit 1 rises an

@@ -15,6 +15,7 @@ module dru_linebuf #(
   input  logic         cost_last,
   input  logic [1:0]   cost_user,
   output logic         cost_row_open,
+  input  logic         packet_hold,
 
   // guide port
   input  logic         guide_tvalid,
@@ -211,8 +212,9 @@ module dru_linebuf #(
 
   assign cost_row_open = (cost_beat != 8'd0);
 
-  // Stall between rows while the next slot of the rotation is in use
-  assign cost_ready = cost_row_open | !(slot_filling[fill_slot] | slot_full[fill_slot]);
+  // Stall between rows while the next slot of the rotation is in use, and
+  // hold a packet's first beat while its bank is still read
+  assign cost_ready = cost_row_open | !(slot_filling[fill_slot] | slot_full[fill_slot] | (cost_user[1] & packet_hold));
 
   assign cost_take = cost_valid & cost_ready & !cost_user[1];
   assign cost_keep = cost_take & (cost_started | cost_user[0]);
