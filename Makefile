@@ -30,7 +30,7 @@ cases:
 signoff-ci:
 	signoff run signoff/dru.toml --only lock,design,bench,coverage,mutants
 
-CI_STEPS = signoff-ci ci-place early check-floorplan check-floorplan-bad check-place-bad hold-report-bad spare-report-placed spare-report-bad four-state four-state-bad
+CI_STEPS = signoff-ci ci-place early check-floorplan check-floorplan-bad check-place-bad hold-report-bad spare-report-placed spare-report-bad four-state four-state-bad scan-shift-missing
 
 # The spare stage's report on the globally placed database
 spare-report-placed:

@@ -222,8 +222,8 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb", help="stitched database to write the netlist from")
     source.add_argument("--netlist", help="netlist already written from a stitched database")
-    parser.add_argument("--fallback", nargs="*", default=[],
-                        help="stitched databases to take the newest of when --odb does not exist")
+    source.add_argument("--newest-of", nargs="+", metavar="ODB",
+                        help="stitched databases to take the newest existing one of")
     parser.add_argument("--prepare-only", action="store_true",
                         help="stop after writing the netlist and models and tracing the chains")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scan", "current"))
@@ -237,20 +237,23 @@ def main():
     started = time.time()
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    for tool in ["yosys", "verilator"] + (["openroad"] if args.odb else []):
+    for tool in ["yosys", "verilator"] + (["openroad"] if args.odb or args.newest_of else []):
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
+
+    # Pick the newest database only when none is named
+    if args.newest_of:
+        candidates = [path for path in args.newest_of if os.path.isfile(path)]
+        if not candidates:
+            fail("none of the stitched databases exists: " + " ".join(args.newest_of))
+        args.odb = max(candidates, key=os.path.getmtime)
+        say(f"no database named, taking the newest stitched one, {args.odb}")
+    elif args.odb and not os.path.isfile(args.odb):
+        fail(f"no database {args.odb}")
 
     # Copy the database, since the flow may rewrite it, and write its netlist
     netlist = os.path.join(work, "netlist.v")
     if args.odb:
-        if not os.path.isfile(args.odb):
-            candidates = [path for path in args.fallback if os.path.isfile(path)]
-            if not candidates:
-                fail(f"no database {args.odb} and none to fall back to")
-            newest = max(candidates, key=os.path.getmtime)
-            say(f"no database {args.odb}, taking the newest stitched one, {newest}")
-            args.odb = newest
         database = os.path.join(work, os.path.basename(args.odb))
         shutil.copyfile(args.odb, database)
         say(f"writing the netlist of {args.odb}")

@@ -6,13 +6,13 @@ PYTHON ?= python3
 SCAN_DIR := build/scan
 SCAN_RESULTS := build/flow/results/asap7/dru/base
 SCAN_THREADS ?= 4
-DRU_ODB ?= $(SCAN_RESULTS)/6_final.odb
 
-# Databases written after the chains are stitched, newest taken when DRU_ODB is missing
-SCAN_FALLBACK := $(addprefix $(SCAN_RESULTS)/,6_final.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb)
-SCAN_SOURCE := --odb $(DRU_ODB) --fallback $(SCAN_FALLBACK)
+# The database named by DRU_ODB, or with none named the closed design's
+# newest database written after the chains are stitched
+SCAN_STITCHED := $(addprefix $(SCAN_RESULTS)/,6_final.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb)
+SCAN_SOURCE = $(if $(DRU_ODB),--odb $(DRU_ODB),--newest-of $(SCAN_STITCHED))
 
-.PHONY: scan-shift scan-shift-bad
+.PHONY: scan-shift scan-shift-bad scan-shift-missing
 
 # Every chain shifts a pattern from scan_in[n] to scan_out[n]
 scan-shift:
@@ -43,3 +43,17 @@ scan-shift-bad:
 		echo "SCAN-SHIFT-BAD FAIL: the broken chain was not caught"; exit 1; \
 	fi
 	@echo "SCAN-SHIFT-BAD PASS: the broken chain was caught by the trace and the simulation"
+
+# The check must fail when the database it is given does not exist, even
+# beside a stitched database of the closed design (here a stand-in file)
+scan-shift-missing:
+	@rm -rf $(SCAN_DIR)/missing
+	@mkdir -p $(SCAN_DIR)/missing/base
+	@echo "stand-in" > $(SCAN_DIR)/missing/base/4_cts.odb
+	@if $(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(SCAN_DIR)/missing/base \
+		DRU_ODB=$(SCAN_DIR)/missing/eco/6_final.odb > $(SCAN_DIR)/missing.log 2>&1; then \
+		echo "SCAN-SHIFT-MISSING FAIL: the check passed on a database that does not exist"; exit 1; \
+	fi
+	@grep -q '^scan-shift: no database $(SCAN_DIR)/missing/eco/6_final.odb$$' $(SCAN_DIR)/missing.log \
+		|| { echo "SCAN-SHIFT-MISSING FAIL: the check failed for another reason"; cat $(SCAN_DIR)/missing.log; exit 1; }
+	@echo "SCAN-SHIFT-MISSING PASS: the missing database was refused"
