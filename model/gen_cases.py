@@ -322,7 +322,9 @@ def case_backpressure(rng):
     streams = Streams(rng)
     for frame in range(2):
         streams.frame(natural_scene(rng, 12, phase=frame + 1.7))
-    return streams, 0
+
+    # repeat the packet after a one-row frame with the result port stalled
+    return [(streams, 0), (switch_segment(rng, "one_row"), model.ERR_GUIDE)]
 
 
 def error_segments(rng, settings, status):
@@ -348,6 +350,41 @@ def error_segments(rng, settings, status):
             segment.guide_frame(next_guide, lines=1)
         segments.append((segment, status))
     return segments
+
+
+def switch_segment(rng, kind):
+    """A packet that waits for the slot freed by a start of frame that switches banks.
+
+    Frame 0 holds two slots to its end and frame 1's first row takes the
+    third, so a packet after that row enters with frame 1's bank switch,
+    while the last pixels of frame 0 are still in the pipeline. Frame 0 reads
+    temperature 1 and the late packet 255 or 0, so a late packet written into
+    frame 0's bank shows in its last results.
+    """
+    segment = Streams(rng)
+    table = range_table(rng, "steep")
+
+    # Give frame 0 four rows, so that its own packet is in before the next one
+    # can arrive. Frame 1's packet repeats it, so that frame 1 reads the same
+    # tables whether or not the late packet replaces frame 1's own.
+    segment.packet(table, 1)
+    segment.frame(natural_scene(rng, 16, phase=rng.uniform(0, 6)))
+    segment.packet(table, 1)
+
+    # send the late packet after a one-row frame or inside a three-row one
+    late = (range_table(rng, "notch"), 0 if kind == "one_row_zero" else 255)
+    if kind == "first_row":
+        guide, costs = natural_scene(rng, 12, phase=rng.uniform(0, 6))
+        segment.cost_row(costs[0], True)
+        segment.packet(*late)
+        segment.cost_row(costs[1], False)
+        segment.cost_row(costs[2], False)
+        segment.guide_frame(guide)
+    else:
+        segment.frame(natural_scene(rng, 4, phase=rng.uniform(0, 6)))
+        segment.packet(*late)
+        segment.frame(natural_scene(rng, 4, phase=rng.uniform(0, 6)))
+    return segment
 
 
 def case_err_cost(rng):
@@ -454,6 +491,14 @@ def case_err_config(rng):
             segment.packet(range_table(rng, "random"), 0)
         segment.frame((guide, costs))
         segments.append((segment, model.ERR_CONFIG))
+
+    # Send a packet right after a bank switch: after a one-row frame, whose
+    # four lines set the guide error, with temperature 255 and 0, and after
+    # the first row of a legal frame.
+    for kind, status in (("one_row", model.ERR_GUIDE),
+                         ("one_row_zero", model.ERR_GUIDE | model.ERR_CONFIG),
+                         ("first_row", model.ERR_CONFIG)):
+        segments.append((switch_segment(rng, kind), status))
     return [(streams, model.ERR_CONFIG)] + segments
 
 
