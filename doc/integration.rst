@@ -58,7 +58,9 @@ frame's last row and the frame's first row.
 
 Frames are at least 12 lines high, the height is a multiple of 4 and lines are
 1024 pixels wide. Both streams must agree on the height. The block detects a
-disagreement and recovers at the next frame, but the frame in error is lost.
+disagreement and recovers at the next frame. The frame in error still gives
+results for its guide beats that are not dropped, and you should not trust
+them.
 
 After ``rst_n`` both the matcher and the ISP must start again at a start of
 frame, with the same frame first on each port. The block cannot detect a pair
@@ -104,8 +106,12 @@ Ports and budgets
 The delays count from the mean clock arrival at the block's registers, in the
 functional mode at 889 ps. In the scan shift mode every port has 2 ns against
 the 10 ns tester clock. Inputs are driven by a BUFx2_ASAP7_75t_R and every
-output sees 4 fF. Each port has one register beside its pin and no logic
-between.
+output sees 4 fF. Two inputs pass logic before their registers:
+``depth_tready`` drives the result queue's read logic, and ``rst_n`` passes a
+gate into the ready registers and the ``depth_tvalid``, ``depth_tlast`` and
+``depth_tuser`` registers. Sign-off times both within the budgets above. The
+other stream ports and ``status_err`` have one register beside the pin and no
+logic between.
 
 Clock and reset
 ---------------

@@ -8,11 +8,6 @@ both ``tvalid`` and ``tready`` are 1. The block has no register file. Its only
 state that you can see is the table banks, loaded through the cost stream, and
 the error bits.
 
-This document describes release 1.3. It differs from release 1.2 only in that
-a configuration packet with a temperature of 0 sets the configuration error.
-The change is made in metal alone, so ``rtl/`` holds release 1.2's logic and
-``eco/`` holds the change as patches that ``make`` applies to a copy.
-
 Ports
 -----
 
@@ -138,8 +133,8 @@ Configuration packet
    * - 2
      - 2'b10
      - 1
-     - temperature in bits 7 to 0 (unsigned 4.4), the rest ignored. From
-       release 1.3 the temperature must not be 0
+     - temperature in bits 7 to 0 (unsigned 4.4), the rest ignored. The
+       temperature must not be 0
 
 Send the packet after a frame's last cost row and before the next frame's
 first row, whose first beat carries ``cost_tuser`` = 2'b01. The packet's
@@ -164,9 +159,9 @@ Error bits
        start of frame
    * - 1
      - configuration
-     - a packet is not three beats, a configuration beat arrives inside a data
-       row, or the packet is not followed by a row with start of frame. From
-       release 1.3 also a packet whose temperature is 0
+     - a packet is not three beats or has a temperature of 0, a configuration
+       beat arrives inside a data row, or a packet's next data beat has no
+       start of frame
    * - 2
      - guide framing
      - ``guide_tlast`` is not exactly on beat 255, a start of frame arrives
@@ -200,14 +195,17 @@ Outcomes where requests meet
        beat.
    * - a packet arriving while a bank switch is due
      - A packet is written into the bank that is not current when its first
-       beat arrives. The next frame's packet waits, like a row, for the next
-       slot, which a frame of three rows or more frees only after its own
-       start-of-frame beat has issued. So with frames of 12 lines the packet
-       arrives after the current frame's switch. A shorter frame (bit 2) can
-       let the next packet replace the pending one before the switch.
+       beat arrives. Its beats may wait (``cost_tready`` 0 once the skid is
+       full) until the frame before has read its tables, so every pixel of
+       that frame uses its own tables. The next frame's packet waits, like a
+       row, for the next slot, which a frame of three rows or more frees only
+       after its own start-of-frame beat has issued. So with frames of 12
+       lines the packet arrives after the current frame's switch and does not
+       wait. A shorter frame (bit 2) can let the next packet replace the
+       pending one before the switch.
    * - two packets before one start of frame
-     - The later packet replaces the earlier one. If the later one breaks a
-       rule, for example a temperature of 0 in release 1.3, it has already
+     - The later packet replaces the earlier one without error. If the later
+       one breaks a rule, for example a temperature of 0, it has already
        overwritten the earlier one's bank, so neither is used and the frame
        keeps the tables in use.
    * - a packet that breaks a rule

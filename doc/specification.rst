@@ -15,13 +15,6 @@ the ISP must keep are in the document titled JUNEDA-DRU integration notes. The
 reference model in ``model/dru_model.py`` computes exactly what this document
 says, and the testbench compares every result with it.
 
-This document gives the rules of release 1.3. Release 1.3 changes one rule of
-release 1.2, so that a configuration packet with a temperature of 0 fails
-(section Configuration). The change is made in metal alone on release 1.2's
-base layers. So ``rtl/`` and ``model/`` hold release 1.2's logic, and ``eco/``
-holds the change as patches to the RTL, the model and the case generator,
-which ``make`` applies to a copy in ``build/meco``.
-
 Parameters
 ----------
 
@@ -188,8 +181,8 @@ E[f] = round half-up of 32768 x 2^(-f/64):
 p(d) is 32768 at the minimum, so S0 is never below 32768 and the regression
 has no division by zero. A temperature of 0 makes every p(d) 32768, so every
 pixel gives a disparity of 15.5 and a variance of 85.25 whatever its costs.
-From release 1.3 a packet with a temperature of 0 fails (section
-Configuration), so the temperature of a bank in use is never 0.
+A packet with a temperature of 0 fails (section Configuration), so the
+temperature of a bank in use is never 0.
 
 Regression
 ~~~~~~~~~~
@@ -257,12 +250,11 @@ A configuration packet is three cost beats with ``cost_tuser[1]`` set and
 ``cost_tlast`` on the third, sent between a frame's last cost row and the next
 start of frame. Beats 0 and 1 carry R[0] to R[31] and R[32] to R[63], entry i
 in byte i mod 32. Byte 0 of beat 2 is the temperature, and its other bytes are
-ignored. In release 1.3 the temperature must be 1 or more. A packet whose
-temperature is 0 fails like a packet of the wrong length, because it would
-blank the depth of every later frame and nothing would show it. The block
-reads the temperature register of the packet's bank while the complete packet
-waits for its start of frame, so bit 1 is set in the cycle after the packet's
-last beat and the start of frame does not make the packet pending. A packet
+ignored. The temperature must be 1 or more. A packet whose temperature is 0
+fails like a packet of the wrong length, because it would blank the depth of
+every later frame and nothing would show it. The block reads the temperature
+register of the packet's bank while the complete packet waits for its start
+of frame, so the start of frame does not make the packet pending. A packet
 that follows in the same gap opens as usual.
 
 There are two banks of range table and temperature. The bank in use is the
@@ -281,12 +273,18 @@ switch replaces the pending one. A packet ends at a configuration beat with
 the configuration error and leaves the pending flag clear, and the bank it was
 written into is not used until a good packet completes. A packet without
 ``cost_tlast`` on its third beat is flagged there, and its later beats are
-ignored up to its ``cost_tlast``. The next frame's packet follows the current frame's last row and, like a
-row's first beat, waits for the next slot. With three rows or more in the
-current frame that slot is freed only after the frame's start-of-frame beat
-has issued (at line group 2 for the first frame after reset, whose rows find
-all slots free). So the next packet cannot overtake the current frame's bank
-switch, and this is why a frame has at least 12 lines.
+ignored up to its ``cost_tlast``.
+
+A packet beat outside a row waits in the cost skid while a pixel already
+issued still reads the bank that the packet would write (the bank that is not
+current after any switch in that cycle), until the softmax has read that
+pixel's temperature. So a packet never changes the tables of a pixel already
+issued. The next frame's packet follows the current frame's last row and, like
+a row's first beat, also waits for the next slot. A frame of three rows or
+more frees that slot only from its line group 2 on, so the packet arrives
+after the frame's bank switch, and this is why a frame has at least 12 lines.
+By then the frame before has long read its tables, so in legal streams a
+packet never waits for a bank.
 
 Errors
 ------
@@ -304,12 +302,12 @@ Errors
        on a data beat that is not a row's first. A data row without start of
        frame as the first row after reset.
      - Rows are counted by beats. A start of frame opens a new row and drops
-       the partial one. Rows before the first start of frame after reset are
-       dropped.
+       the partial one. A packet made pending by the dropped row stays
+       pending. Rows before the first start of frame after reset are dropped.
    * - 1, configuration
      - A packet not exactly three beats long. A configuration beat inside a
-       data row. A packet not followed by a data row with start of frame.
-       From release 1.3, a temperature of 0 in byte 0 of beat 2.
+       data row. A packet whose next data beat has no start of frame. A
+       temperature of 0 in byte 0 of beat 2.
      - The packet is dropped and the pending flag clears. Configuration beats
        never count as row beats.
    * - 2, guide framing
@@ -325,6 +323,16 @@ Errors
        accepted and dropped until the next guide start of frame. A cost frame
        longer than its guide frame has its remaining complete rows dropped
        until a row with start of frame is next.
+
+Bits 0 and 1 rise at the edge at which the cost beat that shows the error
+leaves the two-entry cost skid. That is the edge after the beat's transfer
+when the skid holds no earlier beat, and a later edge when the beat waits in
+the skid for a row slot or for a bank that is still read (section
+Configuration). A temperature of 0 sets bit 1 one edge later, so at the second
+edge after the edge that transfers the packet's last beat when the skid holds
+no earlier beat. Bit 2 rises at the edge after the transfer of the guide beat
+that shows the error. For a frame mismatch that is the beat that needs the row
+that shows it, and the guide port accepts it only once that row is complete.
 
 A dropped guide beat gives no results.
 
@@ -407,7 +415,11 @@ A start of frame that the schedule could not foresee (inside a line, on a
 line other than 4k, or whose next row does not start a frame) is accepted and
 then waits before its issue while the rows ahead of it are dropped or arrive.
 Such a beat is a framing error and falls outside the latency bound.
-``guide_tready`` is never 1 in two cycles running.
+``guide_tready`` is never 1 in two cycles running. It rises at the edge after
+the rules hold, or one edge later if it was 1 just then. The row rule holds
+from the edge at which the row's last beat leaves the cost skid, so a waiting
+guide beat is taken at the third edge after the edge that transfers that last
+beat, if the last beat did not wait in the skid.
 
 The third rule reserves room for every pixel in flight, so a stall of the
 result port never loses a result and needs no hold inside the pipeline. The
@@ -493,7 +505,7 @@ Units
      - registered ready and a two-entry skid on the cost stream
    * - ``dru_config``
      - decodes configuration packets into two banks of range table and
-       temperature, pending flag and bank switch
+       temperature, pending flag, bank switch and packet hold
    * - ``dru_linebuf``
      - cost row slots, guide line store, site samples, admission, framing
        checks, result credits
@@ -584,7 +596,10 @@ Tables (dru_config to dru_weight and dru_softmax)
 ``range_table`` (2 x 64 x 8 bits, bank b entry i in bits 512b+8i+7 to
 512b+8i) and ``temperature`` (2 x 8 bits, bank b in bits 8b+7 to 8b), and
 ``current_bank``. The linebuf asks for a switch with ``bank_switch`` when it
-issues a start-of-frame beat.
+issues a start-of-frame beat. ``dru_config`` counts the pixels of each bank
+from ``pix_valid`` to the temperature read with their last ``b_valid`` group,
+and the linebuf holds packet beats in the cost skid while ``packet_hold`` is
+1.
 
 Results (dru_regress to dru_linebuf)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,8 +635,15 @@ the exponent step and the divisions are spread over their P cycles.
 
 Port registers sit within 60 um of their pins. Inputs from the matcher have
 889 - 320 - 27 = 542 ps before the first register, inputs from the ISP 417 ps
-and outputs 462 ps after their last register, so each port has one register
-and no logic between the pin and it.
+and outputs 462 ps after their last register. The other stream ports and
+``status_err`` have one register and no logic between the pin and it. Two
+inputs pass logic before their registers. ``depth_tready`` drives the result
+queue's read pointer and count, the output register's clock-gate enable and
+the ``depth_tvalid``, ``depth_tlast`` and ``depth_tuser`` registers, and with
+``depth_tvalid`` the linebuf's ``taken_delayed``. ``rst_n`` passes a gate into
+``cost_tready``, ``guide_tready`` and the ``depth_tvalid``, ``depth_tlast``
+and ``depth_tuser`` registers (section Reset). Sign-off times both within
+their budgets.
 
 Floorplan
 ---------
@@ -670,7 +692,8 @@ Cost RAM 2 stands 1.3 um clear of the south edge instead, inside its own halo,
 so that its halo reaches the notch and leaves no strip of rows between them.
 
 The power grid has M1 and M2 rails, M5 and M6 straps over the cells and
-macros, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
+macros, M7 straps through which M6 connects to M8, and an M8 and M9 mesh whose
+M9 straps are the block's supply pins.
 Signals route on M2 to M7. For IR analysis each fakeram7_256x256 counts
 3 mW, each fakeram_256x64 1.2 mW and the fakeram7_256x32 0.8 mW. The static
 drop limit is 2% of the supply on each rail.

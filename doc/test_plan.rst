@@ -204,9 +204,8 @@ itself.
        below
 
 The block checks the temperature register of the packet's bank while a
-complete packet waits for its start of frame, so bit 1 is set in the cycle
-after the packet's last beat, and the start of frame then leaves the packet
-unused. The packet state machine is that of release 1.2.
+complete packet waits for its start of frame, so the start of frame then
+leaves the packet unused. The packet state machine is that of release 1.2.
 
 The copy's ``err_config`` run has three more segments, each after its own
 reset. A failing packet's temperature is 0, so its bank would give every pixel
