@@ -213,10 +213,16 @@ by kind and cluster.
 Metal-only fixes
 ----------------
 
-Release 1.3 changes the function in metal alone on release 1.2's base layers.
-``make meco`` builds it as flow variant ``meco`` on the Vt-recovery ECO's
-final database, whose DEF must match release 1.2's checksum
-(``make meco-base-check``). The stages are the following:
+A logic fix in metal alone is built as flow variant ``meco`` on the
+Vt-recovery ECO's final database, with the change written as patches in
+``eco/`` against ``rtl/``, the model and the case generator. Release 1.3 was
+made this way on release 1.2's base, and its make file ``flow/meco.mk`` and
+``eco/eco.mk`` run at commit e6229eb, where the ``Makefile`` includes them.
+Later commits keep the scripts but leave them out of the build and CI, since
+the RTL now holds that change. For a fix on a later release, include both
+make files, replace the patches and the base's DEF checksum
+(``MECO_BASE_DEF_MD5``), and make new keep-outs as described below. The
+stages of ``make meco`` are the following:
 
 .. list-table::
    :header-rows: 1
@@ -272,9 +278,7 @@ Hand-off views
 The block is delivered as the views below, which ``make views`` writes from
 the database of the Vt-recovery ECO, the design handed over, into
 ``build/flow/views/eco/`` (``make views VIEWS_VARIANT=base`` writes those of
-the closed design). Release 1.3 hands over the patched database instead, and
-``make signoff`` writes its views into ``build/flow/views/meco/`` with
-``VIEWS_VARIANT=meco``. The SRAM timing views are typical only, so the block's
+the closed design). The SRAM timing views are typical only, so the block's
 timing and power figures that rest on them are estimates.
 
 .. list-table::

@@ -1,0 +1,32 @@
+# Deliberate bugs that the cases must catch
+
+CASE_MUTANT_DIR := build/case-mutants
+
+# patch name, bench run, segments in which its first error must lie
+CASE_MUTANTS := \
+	zero_test:err_config:7,8,9 \
+	no_bank_hold:err_config:10,11,12
+
+.PHONY: case-mutants
+
+# Apply each patch in tests/cases to a copy of rtl/, and pass only if the run
+# fails and its first error lies in the segments written for that rule
+case-mutants:
+	@for entry in $(CASE_MUTANTS); do \
+		IFS=: read -r name run segments <<< "$$entry"; \
+		pattern="$${run}_($${segments//,/|})"; \
+		dir=$(CASE_MUTANT_DIR)/$$name; \
+		echo "case mutant $$name: $$run must fail first in segment $$segments"; \
+		rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+		patch -s -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $$dir < tests/cases/mutant_$$name.patch \
+			|| { echo "CASE-MUTANTS FAIL: mutant_$$name.patch does not apply"; exit 1; }; \
+		files=$$(for file in $(SIM_RTL); do printf '%s ' $$dir/$$file; done); \
+		if $(MAKE) --no-print-directory sim SIM_DIR=$$dir/sim TEST=$$run SIM_RTL="$$files" 2> /dev/null; then \
+			echo "CASE-MUTANTS FAIL: $$run passed with mutant $$name"; exit 1; \
+		fi; \
+		first=$$(grep -m1 '^ERROR' $$dir/sim/logs/$$run.log); \
+		echo "first error: $$first"; \
+		[[ "$$first" =~ \ $$pattern\  ]] \
+			|| { echo "CASE-MUTANTS FAIL: mutant $$name was not caught first in segment $$segments"; exit 1; }; \
+	done
+	@echo "CASE-MUTANTS PASS: every deliberate bug was caught in its own segments"
