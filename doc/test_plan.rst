@@ -172,110 +172,100 @@ inverted, reads the cost words 14 cycles early, so the blend captures them 15
 cycles after the read. The SRAM models above catch it in every run at the
 first result.
 
-Release 1.3
------------
+Configuration segments
+----------------------
 
-Release 1.3 fails a configuration packet whose temperature is 0, as the
-specification's section Configuration states. The release 1.2 sources and the
-cases in ``tests/cases`` stay as they are. ``make meco-copy`` copies ``rtl/``,
-``model/`` and the ``Makefile`` to ``build/meco`` and applies the patches in
-``eco/`` to the RTL, the model and the case generator. ``make meco-cases``
-then runs the copy's own ``make cases``, which writes the copy's cases to
-``build/meco/tests/cases``. The targets below run on the copy. CI runs the
-last three, since the sign-off of the sources runs the twelve bench runs
-itself.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - What it runs
-   * - ``make meco-sim``
-     - the twelve bench runs on the copy's RTL, with
-       ``+cases=build/meco/tests/cases``
-   * - ``make meco-four-state``
-     - the four-state reset simulation on the copy's RTL
-   * - ``make meco-signoff-ci``
-     - ``signoff run signoff/dru_meco.toml`` with the lock, design, bench,
-       coverage and mutants groups, whose design file ``eco/design.json``
-       names the copy's RTL, model and cases
-   * - ``make meco-zero-mutant``
-     - run ``err_config`` on a second copy with a deliberate bug, described
-       below
-
-The block checks the temperature register of the packet's bank while a
-complete packet waits for its start of frame, so the start of frame then
-leaves the packet unused. The packet state machine is that of release 1.2.
-
-The copy's ``err_config`` run has three more segments, each after its own
-reset. A failing packet's temperature is 0, so its bank would give every pixel
-disparity 15.5 if it were used. The good packet carries the steep table and
-temperature 20, so a frame that kept the default bank would differ from the
-model too.
+The last segments of ``err_config`` test two rules of the specification's
+section Configuration: a packet whose temperature is 0 fails, and a packet
+never changes the tables of a pixel already issued. Each segment follows its
+own reset. A failing packet's temperature is 0, so its bank would give every
+pixel disparity 15.5 if it were used. The good packet of segments 7 to 9
+carries the steep table and temperature 20, so a frame that kept the default
+bank would differ from the model too.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
-     - Packets before the frame
+     - Stream
      - Expected outcome
    * - ``err_config_7``
-     - a temperature-0 packet
+     - a temperature-0 packet, then a frame
      - bit 1 of ``status_err`` is set, and the frame keeps the default bank
    * - ``err_config_8``
-     - a temperature-0 packet, then a good packet
+     - a temperature-0 packet, then a good packet, then a frame
      - the good packet switches at the frame's start, and bit 1 stays set
    * - ``err_config_9``
-     - a good packet, then a temperature-0 packet
+     - a good packet, then a temperature-0 packet, then a frame
      - the second packet overwrites the bank of the first and fails, so the
        frame keeps the default bank and bit 1 is set
+   * - ``err_config_10``
+     - packet P0 (temperature 1) and frame F0 of 4 rows and 16 lines, packet
+       P1 equal to P0 and frame F1 of one row and 4 lines, then packet P2
+       (temperature 255) and a frame like F1
+     - P2 waits until F0's last pixels have read their tables, so every pixel
+       of F0 uses P0's tables, and bit 2 is set for the short frames
+   * - ``err_config_11``
+     - as ``err_config_10`` with P2's temperature 0
+     - as ``err_config_10``, and bit 1 is set
+   * - ``err_config_12``
+     - P0, F0 and P1 as above, then a legal frame F1 of 3 rows and 12 lines
+       with P2 (temperature 255) right after its first row
+     - every pixel of F0 uses P0's tables, and bit 1 is set because no row
+       with start of frame follows P2
 
 In ``err_config_9`` both packets arrive in the same gap between frames, so the
 outcome does not depend on when the start-of-frame guide beat issues. A
 temperature-0 packet sent after a good packet has become pending would, and
 the generator stops on such a case with "results depend on timing".
 
-Two packets of the release 1.2 cases had a temperature of 0. The ``tables``
-run sends its notch table with temperature 1, the smallest that a packet may
-carry, so the run still covers the flattest softmax. In the first part of
-``err_config`` a packet with the zero table is replaced by a packet of four
-beats. Under the new rule a temperature of 0 would fail that packet by itself,
-so the replacement would no longer start from a complete packet. The copy
-gives it temperature 1. The frame after it keeps the current bank under either
-rule, and its results are the same as in release 1.2. Every other packet in
-the cases already has a temperature of 1 or more.
+In segments 10 to 12, with both streams at full rate, P2 waits for the row
+slot that F1's start-of-frame beat frees, so without the hold it would enter
+with F1's bank switch while F0's last pixels are in the pipeline. F0 reads
+temperature 1 and P2 255 or 0, so a P2 written into F0's bank shows in F0's
+last three results, pixels (15,1021) to (15,1023). F0 has 4 rows, because
+with 3 rows as the first frame after reset P1 could overtake F0's start and
+the case would depend on timing. P1 repeats P0's tables, so that F1 reads the
+same tables whether or not P2 replaces P1. The ``backpressure`` run repeats
+the stream of ``err_config_10`` as its second segment ``backpressure_2``,
+under its result-port stalls.
 
-Zero-test mutant
-~~~~~~~~~~~~~~~~
+The ``tables`` run sends its notch table with temperature 1, the smallest
+that a packet may carry, so the run still covers the flattest softmax. In the
+first part of ``err_config`` a packet with the zero table and temperature 1
+is replaced by a packet of four beats, so the replacement starts from a
+complete packet.
 
-``eco/zero_mutant.patch`` holds the copy's new zero test of the temperature at
-0, so that a temperature-0 packet completes as in release 1.2.
-``make meco-zero-mutant`` applies it to a second copy in ``build/meco-zero``,
-runs ``err_config`` on the copy's cases and passes only if the run fails and
-its first error lies in one of the three new segments. Segments 1 to 6 pass,
-and the first pixel of ``err_config_7`` reads disparity 15.5 and variance
-85.25::
+Deliberate bugs
+~~~~~~~~~~~~~~~
 
-   ERROR [err_config, cycle 594185] err_config_7 result 0 (frame 0 line 0 x 0):
-   expected data 003411c0 last 0 user 1, got data 15507c00 last 0 user 1
+``make case-mutants``, a step of CI, applies each patch below to a copy of
+``rtl/`` in ``build/case-mutants``, runs ``err_config`` and passes only if the
+run fails and its first error lies in the segments written for that rule.
 
-The release 1.2 RTL fails the copy's ``err_config`` with the same line.
+.. list-table::
+   :header-rows: 1
 
-Mutants of the copy
-~~~~~~~~~~~~~~~~~~~
+   * - Patch in ``tests/cases``
+     - Bug
+     - First error
+   * - ``mutant_zero_test.patch``
+     - the zero test of the temperature held at 0, so a temperature-0 packet
+       completes
+     - ``err_config_7`` result 0 reads ``15507c00`` (disparity 15.5, variance
+       85.25)
+   * - ``mutant_no_bank_hold.patch``
+     - ``packet_hold`` tied to 0
+     - ``err_config_10`` result 16381, pixel (15,1021), reads ``00005800``
 
-The draw on the copy took no mutant from the new check. Its survivors are
-all 15, all 17, control 90, control 98 and control 101, at the same lines as
-in release 1.2, and the reasons given above hold for them.
-
-The rule adds no register, and the only value that it leaves unread is one
-that release 1.2 already left unread. A temperature-0 beat still writes the
-temperature register of its bank, but that bank becomes current only after a
-good packet has written the register again, as after a packet that fails on
-its length.
+The RTL before the hold failed ``err_config`` with the same line as the
+second patch, and ``backpressure`` at the same pixel of ``backpressure_2``.
 
 A mutant that sticks one bit of the temperature at 0 inside the zero test
 fails only a packet whose temperature is exactly that power of two. The only
-powers of two among the temperatures of the good packets in the cases are 1, 8
-and 16, so such a mutant on bit 1, 2, 5, 6 or 7 would survive if a draw took
-it.
+powers of two among the temperatures of the good packets in the cases are 1,
+8 and 16, so such a mutant on bit 1, 2, 5, 6 or 7 would survive if a draw
+took it. A mutant that sticks ``cost_user[1]`` at 1 in the hold would also
+stop data rows for a few tens of cycles after a bank switch. No result or
+status bit changes then, and the bench does not check the cycle of
+``cost_tready``, so such a mutant would survive too.
