@@ -24,14 +24,14 @@ cases:
 -include flow/vt_eco.mk
 -include tests/fourstate/fourstate.mk
 -include tests/scan/scan.mk
--include tests/mutants/mutants.mk
+-include tests/copies/copies.mk
 
 # Sign-off of the sources and the bench. The goals wait for make signoff,
 # because the outline's die-area goal is measured on the routed database.
 signoff-ci:
 	signoff run signoff/dru.toml --only lock,design,bench,coverage,mutants
 
-CI_STEPS = signoff-ci ci-place early check-floorplan check-floorplan-bad check-place-bad hold-report-bad spare-report-placed spare-report-bad four-state four-state-bad scan-shift-missing case-mutants
+CI_STEPS = signoff-ci ci-place early check-floorplan check-floorplan-bad check-place-bad hold-report-bad spare-report-placed spare-report-bad four-state four-state-bad scan-shift-missing case-mutants sim-lanes8
 
 # The spare stage's report on the globally placed database
 spare-report-placed:

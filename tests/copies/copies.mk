@@ -1,3 +1,5 @@
+# Bench runs on modified copies of the RTL
+
 # Deliberate bugs that the cases must catch
 
 CASE_MUTANT_DIR := build/case-mutants
@@ -7,7 +9,7 @@ CASE_MUTANTS := \
 	zero_test:err_config:7,8,9 \
 	no_bank_hold:err_config:10,11,12
 
-.PHONY: case-mutants
+.PHONY: case-mutants sim-lanes8
 
 # Apply each patch in tests/cases to a copy of rtl/, and pass only if the run
 # fails and its first error lies in the segments written for that rule
@@ -30,3 +32,16 @@ case-mutants:
 			|| { echo "CASE-MUTANTS FAIL: mutant $$name was not caught first in segment $$segments"; exit 1; }; \
 	done
 	@echo "CASE-MUTANTS PASS: every deliberate bug was caught in its own segments"
+
+# Every bench run with eight blend lanes, the block's other configuration
+LANES8_DIR := build/lanes8
+
+sim-lanes8:
+	@rm -rf $(LANES8_DIR); mkdir -p $(LANES8_DIR); cp -r rtl $(LANES8_DIR)/
+	@sed -i 's/^  localparam int LANES = 4;$$/  localparam int LANES = 8;/' $(LANES8_DIR)/rtl/dru_pkg.sv
+	@grep -q '^  localparam int LANES = 8;$$' $(LANES8_DIR)/rtl/dru_pkg.sv \
+		|| { echo "SIM-LANES8 FAIL: LANES could not be set to 8"; exit 1; }
+	@$(MAKE) --no-print-directory sim SIM_DIR=$(LANES8_DIR)/sim SIM_RTL="$(addprefix $(LANES8_DIR)/,$(SIM_RTL))"
+	@grep -q '^FIGURE lanes 8$$' $(LANES8_DIR)/sim/logs/workload.log \
+		|| { echo "SIM-LANES8 FAIL: the workload run did not report 8 lanes"; exit 1; }
+	@echo "SIM-LANES8 PASS"
