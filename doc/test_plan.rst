@@ -213,6 +213,12 @@ bank would differ from the model too.
        with P2 (temperature 255) right after its first row
      - every pixel of F0 uses P0's tables, and bit 1 is set because no row
        with start of frame follows P2
+   * - ``err_config_13``
+     - a frame of 12 lines whose last line has 255 beats, a packet and a
+       legal frame, then a second packet and a legal frame
+     - the frame in error issues all its 3,071 beats and bit 2 is set. The
+       second packet writes that frame's bank once its pixels have drained,
+       and the last frame uses it
 
 In ``err_config_9`` both packets arrive in the same gap between frames, so the
 outcome does not depend on when the start-of-frame guide beat issues. A
@@ -241,7 +247,8 @@ Deliberate bugs
 
 ``make case-mutants``, a step of CI, applies each patch below to a copy of
 ``rtl/`` in ``build/case-mutants``, runs ``err_config`` and passes only if the
-run fails and its first error lies in the segments written for that rule.
+run fails and the case loaded at its first error is one of the segments
+written for that rule.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +264,17 @@ run fails and its first error lies in the segments written for that rule.
    * - ``mutant_no_bank_hold.patch``
      - ``packet_hold`` tied to 0
      - ``err_config_10`` result 16381, pixel (15,1021), reads ``00005800``
+   * - ``mutant_read_inverted.patch``
+     - the temperature read flagged on every blend cycle of a pixel but the
+       last, so each pixel takes 7 instead of 1 off its bank's count
+     - ``err_config_13`` stalls: the watchdog sees no transfer for 8,000
+       cycles with the second packet held
+
+A full frame issues a multiple of 32 pixels, so after a legal frame the third
+bug brings the count back to 0 and only releases the hold one cycle early.
+No result shows that, because a packet's temperature comes two beats after
+its first beat. A frame whose beat count is not a multiple of 4 leaves the
+count off 0, and ``err_config_13`` provides one.
 
 The RTL before the hold failed ``err_config`` with the same line as the
 second patch, and ``backpressure`` at the same pixel of ``backpressure_2``.

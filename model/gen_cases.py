@@ -387,6 +387,30 @@ def switch_segment(rng, kind):
     return segment
 
 
+def short_frame_segment(rng):
+    """A packet into the bank of a frame that issued 3071 guide beats.
+
+    Frame 0 ends one guide beat short, so the next start of frame sets the
+    guide error. Frame 1 switches banks with its own packet, and the packet
+    after frame 1 writes frame 0's bank. A count of pixels in flight that
+    drifts on a beat count that is not a multiple of 4 would hold that packet
+    for ever.
+    """
+    segment = Streams(rng)
+
+    # end frame 0 one beat before its last tlast
+    guide, costs = natural_scene(rng, 12, phase=rng.uniform(0, 6))
+    segment.cost_frame(costs)
+    segment.guide_frame(guide, last_beats=255)
+
+    # switch banks, then write frame 0's bank
+    segment.packet(range_table(rng, "steep"), 20)
+    segment.frame(natural_scene(rng, 12, phase=rng.uniform(0, 6)))
+    segment.packet(range_table(rng, "random"), 6)
+    segment.frame(natural_scene(rng, 12, phase=rng.uniform(0, 6)))
+    return segment
+
+
 def case_err_cost(rng):
     streams = Streams(rng)
 
@@ -499,6 +523,9 @@ def case_err_config(rng):
                          ("one_row_zero", model.ERR_GUIDE | model.ERR_CONFIG),
                          ("first_row", model.ERR_CONFIG)):
         segments.append((switch_segment(rng, kind), status))
+
+    # send a packet into the bank of a frame one guide beat short
+    segments.append((short_frame_segment(rng), model.ERR_GUIDE))
     return [(streams, model.ERR_CONFIG)] + segments
 
 

@@ -7,12 +7,15 @@ CASE_MUTANT_DIR := build/case-mutants
 # patch name, bench run, segments in which its first error must lie
 CASE_MUTANTS := \
 	zero_test:err_config:7,8,9 \
-	no_bank_hold:err_config:10,11,12
+	no_bank_hold:err_config:10,11,12 \
+	read_inverted:err_config:13
 
 .PHONY: case-mutants sim-lanes8
 
 # Apply each patch in tests/cases to a copy of rtl/, and pass only if the run
-# fails and its first error lies in the segments written for that rule
+# fails and its first error lies in the segments written for that rule.
+# Judge the segment by the last case loaded before the first error, because
+# the watchdog's error names the run but not the segment that stalled.
 case-mutants:
 	@for entry in $(CASE_MUTANTS); do \
 		IFS=: read -r name run segments <<< "$$entry"; \
@@ -27,8 +30,9 @@ case-mutants:
 			echo "CASE-MUTANTS FAIL: $$run passed with mutant $$name"; exit 1; \
 		fi; \
 		first=$$(grep -m1 '^ERROR' $$dir/sim/logs/$$run.log); \
-		echo "first error: $$first"; \
-		[[ "$$first" =~ \ $$pattern\  ]] \
+		current=$$(awk '/^case /{name = $$2} /^ERROR/{sub(/:$$/, "", name); print name; exit}' $$dir/sim/logs/$$run.log); \
+		echo "first error, in case $$current: $$first"; \
+		[[ "$$current" =~ ^$$pattern$$ ]] \
 			|| { echo "CASE-MUTANTS FAIL: mutant $$name was not caught first in segment $$segments"; exit 1; }; \
 	done
 	@echo "CASE-MUTANTS PASS: every deliberate bug was caught in its own segments"
