@@ -11,7 +11,9 @@ finish release 1.3 (the corner-spacing markers of the patch's new wires and
 the release run) against the requirements, the sources, the run record of
 trials M1 to M5 and the sign-off command's notes, and cases F6 and F7 from a
 reading of the release run's plan against the run record of trials M6 to
-M8. Each row gives the failing case, its severity, the
+M8. Cases G1 to G5 came from a reading of release 1.4's plan (the bank hold
+and a new layout from the RTL) against the RTL, the cases and the sign-off
+command's mutant draw. Each row gives the failing case, its severity, the
 fix and the test or run that covers it. The bench runs are named as in
 ``design.json``.
 
@@ -375,3 +377,48 @@ fix and the test or run that covers it. The bench runs are named as in
        picture is drawn again from its database.
      - ``make meco-base-check`` and the patched DEF's checksum in the release
        run's record
+   * - G1
+     - A hold for a fixed number of cycles after each bank switch rests on
+       the pipeline's length, which differs between 4 and 8 lanes and must
+       be derived again whenever a stage changes.
+     - high
+     - ``dru_config`` counts, for each bank, the pixels between issue and
+       their temperature read, and the hold lasts while the bank that a new
+       packet would write has any. The count is exact at either lane count.
+     - ``err_config_10`` to ``12``, ``backpressure_2`` and ``make
+       sim-lanes8``, all of which fail on the RTL without the hold
+   * - G2
+     - The packet's first beat leaves the skid in the cycle of the switch
+       itself. A hold that looks at the bank current before the switch lets
+       that beat into the bank that is being left.
+     - high
+     - The hold reads the count of the bank that is not current after any
+       switch in that cycle (``bank_after_switch``), as the packet decoder
+       does to choose the bank.
+     - ``err_config_10``, in which the late packet leaves the skid with the
+       switch, and ``mutant_no_bank_hold.patch`` in ``make case-mutants``
+   * - G3
+     - Every legal frame issues a multiple of 32 pixels, so a count that
+       takes the wrong number off for each pixel still returns to 0 at every
+       frame's end. The draw's mutant 9 (the temperature read inverted) then
+       survives the cases.
+     - medium
+     - A case whose frame in error issues a beat count that is not a
+       multiple of 4, followed by a packet into that frame's bank.
+     - ``err_config_13`` and ``mutant_read_inverted.patch`` in ``make
+       case-mutants``; the draw of CI's sign-off of the sources
+   * - G4
+     - The scan-shift step takes the closed design's newest database when
+       the one it is given is missing, so the step passes for an ECO or
+       patch database that was never written.
+     - medium
+     - A named database that does not exist fails the step. The newest
+       database is taken only when none is named.
+     - ``make scan-shift-missing`` in CI
+   * - G5
+     - The metal-only patch of release 1.3 no longer applies once its change
+       is in ``rtl/``, so ``make signoff`` and CI would fail on it.
+     - medium
+     - The patch's make files leave the ``Makefile`` and CI, and stay in the
+       tree to run at commit e6229eb. ``make signoff`` again has 14 steps.
+     - the release run of release 1.4
