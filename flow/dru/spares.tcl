@@ -40,18 +40,35 @@ foreach {kind count master} $kit {
     [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]]
 }
 
-# Collect the registers by the centres of their cells, in um
+# Collect the registers by the centres of their cells, in um. Global
+# placement can leave a cost port register over the notch, which has no rows,
+# so such a register is taken at the nearer of the notch's edges, where
+# legalization will put it.
+set die [$block getDieArea]
+set notch_left [expr {0.6 * [$die xMax] / $dbu}]
+set notch_bottom [expr {0.6 * [$die yMax] / $dbu}]
 set registers {}
+set over_notch 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$x > $notch_left && $y > $notch_bottom} {
+      if {$x - $notch_left < $y - $notch_bottom} {
+        set x $notch_left
+      } else {
+        set y $notch_bottom
+      }
+      incr over_notch
+    }
+    lappend registers [list $x $y]
   }
 }
 if {[llength $registers] == 0} {
   utl::error FLW 941 "No registers to place spares near"
 }
+puts "Registers over the notch, taken at its nearer edge: $over_notch"
 
 # Map the row segments, which leave out the notch and the macros' halos
 set row_height 0
@@ -90,7 +107,6 @@ set cluster_width $limit
 # The band is widened by DRU_SPARE_MARGIN here, because legalization moved a
 # tie cell of a cluster placed at its edge one row into it (run R12).
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set notch_x [expr {round(0.6 * [$die xMax]) - [$core xMin]}]
 set notch_y [expr {round(0.6 * [$die yMax]) - [$core yMin]}]
 set keep [expr {round(($edge + $::env(DRU_SPARE_MARGIN)) * $dbu)}]
