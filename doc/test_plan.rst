@@ -88,7 +88,9 @@ control logic. The draw is fixed. The mutants below survive because no
 sequence at the ports that the specification allows can tell them from the
 design. Each changes the next value of one register, and the reason given
 shows that the changed case never arises, or that its effect is cleared
-before anything reads it.
+before anything reads it. Mutant all 9, the temperature read of the bank
+hold inverted, is caught only by ``err_config_13`` (section Configuration
+segments).
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +122,7 @@ before anything reads it.
    * - all 17
      - ``u_linebuf.frame_started`` is set by a start-of-frame beat that waits
        in the first stage, not only by one that goes on
-       (``rtl/dru_linebuf.sv`` line 505)
+       (``rtl/dru_linebuf.sv`` line 507)
      - Once a frame is open, ``frame_started`` is already 1 and stays 1 until
        reset, so only a beat that arrives with no frame open matters. Such a
        beat is admitted only when the row in the next slot is complete. The
@@ -132,7 +134,7 @@ before anything reads it.
        complete and goes on at once.
    * - control 98
      - a configuration beat outside a row always clears the pending flag
-       (``rtl/dru_config.sv`` line 84)
+       (``rtl/dru_config.sv`` line 121)
      - The design already clears the flag on the first beat of a packet and on
        any beat that breaks a rule. The other configuration beats are the
        second and third beats of an open packet and the beats of a bad packet
@@ -142,7 +144,7 @@ before anything reads it.
        0.
    * - control 101
      - ``u_linebuf.read_pending`` stays 1 after reset (``rtl/dru_linebuf.sv``
-       line 306)
+       line 308)
      - The cost macros are then read in every cycle once a beat's read delay
        has run out, not only in that cycle. The scheduled read still takes
        place, and the extra ones use the same address and slots, which stay
@@ -154,7 +156,7 @@ before anything reads it.
    * - all 34
      - ``beat_slot_b == slot`` is stuck at 1 in
        ``u_linebuf.g_cost_ram[0].read_here`` (``rtl/dru_linebuf.sv`` line
-       338)
+       340)
      - Cost macro 0 is then read at every read request, also when neither of
        the beat's slots B and D is 0. The same request loads
        ``read_select_b`` and ``read_select_d`` with those slots, and with

@@ -529,3 +529,13 @@ routed. A run that decided something has its own record.
      - 0
      - 7,117.9
      - `r18_release_1_3.rst <r18_release_1_3.rst>`_
+   * - R19
+     - 26b9fee, from a clean checkout with an empty build folder (a start at 4578adf stopped by hand during floorplanning)
+     - ``make signoff SIGNOFF_ARGS=--record``: stopped in the spare stage after global placement (FLW-0942, a cost port register over the notch), no sign-off step run
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - `r19_spare_notch_miss.rst <r19_spare_notch_miss.rst>`_
