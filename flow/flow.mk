@@ -109,14 +109,16 @@ SPARE_RUN = DRU_SPARE_REACH=$(call config_value,DRU_SPARE_REACH) DRU_SPARE_EDGE=
 	MACRO_PLACE_HALO='$(call config_value,MACRO_PLACE_HALO)' $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/spare_report.tcl
 spare-report:
 	mkdir -p $(FLOW_WORK)
-	set -o pipefail; DRU_ODB=$(SPARE_ODB) $(SPARE_RUN) | grep -v '^\[INFO ODB' \
+	set -o pipefail; DRU_ODB=$(SPARE_ODB) DRU_SPARE_GLOBAL=$(if $(findstring place_gp,$(notdir $(SPARE_ODB))),1,0) \
+		$(SPARE_RUN) | grep -v '^\[INFO ODB' \
 		| tee $(FLOW_WORK)/spare_report_$(FLOW_VARIANT)_$(basename $(notdir $(SPARE_ODB))).log
 
 # The report must refuse a removed cluster, an untied input, a spare free for
 # repair and one in a macro's halo
 spare-report-bad:
 	DRU_ODB=$(PLACED) DRU_BROKEN_ODB=$(FLOW_WORK)/spare-broken.odb $(OPENROAD_RUN) $(FLOW_ROOT)/tests/cases/spare_broken.tcl
-	! DRU_ODB=$(FLOW_WORK)/spare-broken.odb $(SPARE_RUN) > $(FLOW_WORK)/spare-report-bad.log 2>&1
+	! DRU_ODB=$(FLOW_WORK)/spare-broken.odb DRU_SPARE_GLOBAL=$(if $(findstring place_gp,$(notdir $(PLACED))),1,0) \
+		$(SPARE_RUN) > $(FLOW_WORK)/spare-report-bad.log 2>&1
 	grep "^FAIL spare_[0-9]*_NAND2x1_0/A is not tied by a tie cell of its cluster" $(FLOW_WORK)/spare-report-bad.log
 	grep "^FAIL spare_[0-9]*_NAND2x1_1 is not dont_touch" $(FLOW_WORK)/spare-report-bad.log
 	grep "^FAIL spare_[0-9]*_NAND2x1_2 lies in the halo of " $(FLOW_WORK)/spare-report-bad.log

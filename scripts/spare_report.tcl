@@ -200,8 +200,25 @@ dict for {cluster insts} $clusters {
   dict set cluster_gates $cluster $gates
   dict set cluster_flops $cluster $cluster_flop_count
 }
+# On a globally placed database a register over the notch is taken at the
+# notch's nearer edge, where legalization puts it, as the spare stage does.
+# Later databases are judged as placed.
+set global_placement [expr {[info exists ::env(DRU_SPARE_GLOBAL)] && $::env(DRU_SPARE_GLOBAL) eq "1"}]
+set notch_left [expr {$notch_x / double($dbu)}]
+set notch_bottom [expr {$notch_y / double($dbu)}]
+set over_notch 0
 foreach register $registers {
   lassign [centre $register] x y
+  if {$x > $notch_left && $y > $notch_bottom} {
+    incr over_notch
+    if {$global_placement} {
+      if {$x - $notch_left < $y - $notch_bottom} {
+        set x $notch_left
+      } else {
+        set y $notch_bottom
+      }
+    }
+  }
   set nearest 1e9
   set gates 0
   set reachable_flops 0
@@ -219,6 +236,11 @@ foreach register $registers {
   }
   set fewest_gates [expr {min($fewest_gates, $gates)}]
   set fewest_flops [expr {min($fewest_flops, $reachable_flops)}]
+}
+if {$global_placement} {
+  puts "Registers over the notch, taken at its nearer edge: $over_notch"
+} elseif {$over_notch > 0} {
+  lappend failures "$over_notch registers lie over the notch"
 }
 puts [format "Registers: %d; largest distance to the nearest cluster %.1f um (%s)" \
   [llength $registers] $worst $worst_name]
