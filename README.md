@@ -16,11 +16,19 @@ regression magenta, linebuf orange, configuration purple, cost skid red), other
 cells grey. The notch at the north-east corner is free for the matcher's cost
 SRAM.
 
-The RTL is frozen at commit d750f68, and the outline at 224.910 x 160.650 um
-with a notch of 89.964 x 64.260 um from (134.946, 96.390), a die bounding box
-of 36,132 um2. The design handed over is, from release 1.3, the metal-only
-patch of the Vt-recovery ECO's database (release 1.2 handed over that ECO).
-Its hand-off views are described in the integration notes.
+The outline is 224.910 x 160.650 um with a notch of 89.964 x 64.260 um from
+(134.946, 96.390), a die bounding box of 36,132 um2, fixed since the RTL was
+frozen at commit d750f68. The RTL has changed since then only for release
+1.4: it refuses a configuration packet whose temperature is 0 (commit
+fda6250) and holds packet beats while issued pixels still read the bank that
+a new packet would write (commit 460d2a5). Release 1.4 lays the closed
+design and its Vt-recovery ECO out again from that RTL. Its release run R20,
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+923e2dd, was still running when this was written, so release 1.3 is the last
+signed-off release and the figures below are those of releases 1.2 and 1.3.
+The design handed over in release 1.3 is the metal-only patch of the
+Vt-recovery ECO's database, and in release 1.4 the Vt-recovery ECO's
+database. The hand-off views are described in the integration notes.
 
 The closed design (configuration `dru`) and its Vt-recovery ECO (`dru-eco`) are
 **signed off** in release 1.2: run R17, one uninterrupted `make signoff` from a
@@ -38,10 +46,14 @@ PICTURE_ARGS='--spares 25'`: each cluster is a black box with a circle of
 25 um around it.
 
 Release 1.3 changes the function in metal alone: a configuration packet whose
-temperature is 0 now sets the configuration error and is never used. `rtl/`
-keeps release 1.2's logic and `eco/` holds the change as patches to a copy;
-`make meco` rebuilds it from release 1.2's hand-off with 22 of its spare
-cells and new wires on M1 to M4 only. Release 1.3 (configuration
+temperature is 0 sets the configuration error and is never used. At its
+commit, `rtl/` keeps release 1.2's logic and `eco/` holds the change as
+patches to a copy; `make meco` rebuilds it from release 1.2's hand-off with
+22 of its spare cells and new wires on M1 to M4 only. The metal-only flow
+(`flow/meco.mk`, `eco/`, `signoff/dru_meco.toml` and the `meco` scripts in
+`flow/dru/` and `scripts/`) stays in the tree and runs at commit e6229eb;
+later commits leave it out of the `Makefile` and CI, since `rtl/` now holds
+its change. Release 1.3 (configuration
 `dru-meco`) is **signed off**: run R18, one uninterrupted `make signoff`
 from a clean checkout of commit e6229eb at 8 threads, rebuilt release 1.2's
 databases with R17's DEF checksum and recorded figures, gave SIGNOFF PASS
@@ -68,9 +80,12 @@ and 17 at the top and the error register with cluster 02 at the bottom.
 | 1.1 | 01ce63f | R11, uninterrupted `make signoff` from a clean checkout; repeated exactly by R16, and `signoff --release` on R16's databases: R16R | release 1.0 with the hold buffers recovered: 2,129 instead of 8,178, standard-cell area 7,001.4 instead of 7,440.3 um2; RTL, testbench, outline, pins and limits unchanged |
 | 1.2 | 66f9e3b | R17, uninterrupted `make signoff` from a clean checkout; `signoff --release` on its databases: R17R | release 1.1 with spare cells placed after global placement and their report in `make signoff` and CI, the leaf split after the tree past the tree builder's dummy loads, and the ECO's setup repair kept to cell changes; RTL, testbench, outline, pins and limits unchanged |
 | 1.3 | e6229eb | R18, uninterrupted `make signoff` from a clean checkout (22 steps); `signoff --release` on its `dru-meco` databases: R18R | release 1.2's layout with a metal-only patch: a temperature-0 packet sets the configuration error; 22 spares used, 50 nets routed again on M1 to M4, M5 to M9 unchanged; `rtl/`, testbench, outline, pins and limits unchanged |
+| 1.4 | 923e2dd | R20, `make signoff` from a clean checkout (14 steps), running | a new layout from the RTL with the temperature-0 refusal and the bank hold; not yet signed off |
 
 Each release builds at its commit with the command under "Using the
-repository". Release 1.0 and release 1.1 are compared in record R11. Release
+repository". CI on 923e2dd fails its spare report on the globally placed
+database, where nine cost port registers lie over the notch (record R19);
+commit cc3e3a4 mends the report and changes no flow stage. Release 1.0 and release 1.1 are compared in record R11. Release
 1.2 and release 1.3 are compared below with the figures of run R18 (record
 R18): its `dru-eco` database is release 1.2's (R17's DEF checksum, R17's
 recorded figures), its `dru-meco` database release 1.3's.
@@ -149,14 +164,16 @@ recorded in `runs/signoff.csv`.
 Closed:
 - The specification, interface, integration notes, test plan and review table
   in `doc/`.
-- The RTL of every unit at full size with all six SRAMs, frozen at d750f68,
-  the reference model and its test cases, and the self-checking testbench
-  (twelve runs).
+- The RTL of every unit at full size with all six SRAMs, the reference model
+  and its test cases, and the self-checking testbench (twelve runs, with
+  segments for the temperature-0 refusal and the bank hold).
 - CI (`make ci`) runs sign-off of the sources, bench, coverage and mutants,
   the flow through global placement with its gates, `signoff --early` on the
-  placed database, and the project's own checks with their bad inputs. The
-  goals, among them the outline's die area, are judged by `make signoff`,
-  since CI does not route.
+  placed database, the project's own checks with their bad inputs, the
+  deliberate bugs that the configuration segments must catch, and every
+  bench run with eight lanes (14 steps, 984 s on cc3e3a4 beside run R20).
+  The goals, among them the outline's die area, are judged by
+  `make signoff`, since CI does not route.
 - The flow to GDS: the L outline, macros and pins by query, the M1 to M9
   supply grid, scan swap and stitching (eight chains of 771 or 772 flops), the
   clock tree with the SRAM clock pins on the register tree (the cost RAMs
@@ -176,29 +193,32 @@ Closed:
 - The Vt-recovery ECO (`make vt-eco`, flow variant `eco`), its own sign-off
   configuration `signoff/dru_eco.toml` with a `[frozen]` table on the closed
   database, and its leakage report.
-- The project's own checks: scan shift through every chain, the four-state
+- The project's own checks: scan shift through every chain (which fails on a
+  named database that does not exist), the four-state
   reset simulation, the floorplan, notch and utilization check, the Vt-mix and
   leakage script with the ECO's RVT floor, and the LEF check, each seen to fail
   on a bad input; the hold-buffer report, which stops on a database whose
   chains are not stitched; and the spare report. The scan checks, the
   placement gate and the hold report set the spare flops apart by name, and
   the Vt mix counts the spares as cells.
-- Release 1.3's change as patches in `eco/` applied to a copy with its own
-  cases, which CI simulates and signs off at the source level (bench,
-  coverage, mutants, four-state reset and the zero-test mutant), and the
-  metal-only flow `make meco` with its own sign-off configuration
-  `signoff/dru_meco.toml` (`[frozen]` on the ECO's database, goals of no
-  added, removed, resized or moved cell and at most 50 nets routed again).
-  Signed off in release 1.3 (run R18, bars R18R).
+- Release 1.3's metal-only flow `make meco` with its own sign-off
+  configuration `signoff/dru_meco.toml`, signed off in release 1.3 (run R18,
+  bars R18R) and run at commit e6229eb.
+- The temperature-0 refusal and the bank hold in `rtl/`, with the cases
+  `err_config_7` to `13` and `backpressure_2`, the deliberate bugs of
+  `make case-mutants` and the bench with eight lanes (`make sim-lanes8`).
 - Hand-off views of the ECO's database with `make views`: GDS, the LEF
   abstract of the L, Liberty at SS and FF, the netlist, SPEF, SDC of both
-  modes and the Vt-mix and leakage report; release 1.3's views are those of
-  the patched database (`make views VIEWS_VARIANT=meco`, a step of
-  `make signoff`), each timing view written in a session of its own corner;
-  they hold no Vt-mix report of their own (the patch's `make vt-mix` gives
-  the ECO's figures, record R18).
+  modes and the Vt-mix and leakage report, each timing view written in a
+  session of its own corner; release 1.3's views, at e6229eb, are those of
+  the patched database and hold no Vt-mix report of their own.
 
 Open:
+- Release 1.4 is not signed off until run R20 has passed and its record has
+  landed. Its layout is new, so none of the figures below carries over to it.
+- The bench cannot see a hold that also stops data rows for a few tens of
+  cycles after a bank switch, since it does not check the cycle of
+  `cost_tready`; a mutant that did so would survive (test plan).
 - The spares and the leaf split cost hold buffers: release 1.2 places 2,332
   at the clock-tree stage and 2,567 in all, where release 1.1 placed 1,844
   and 2,129. The same flow without the spare stage (trial X5) placed release
@@ -234,16 +254,13 @@ Open:
   the ten worst paths, what limits them and what to change first. The ECO's
   reroute of every net moved the worst setup by 4.8 ps in R17 and by 55 ps in
   R15, where a cloned buffer caused it (record R15).
-- A full release run takes 5 h 35 min on this machine (R18), against
+- A full release run took 5 h 35 min on a slower machine (R18), against
   2 h 16 min for release 1.2's 14 steps on a faster one (R17), and the
   release bars about 40 minutes more. `signoff/pending` is empty.
-- The patch uses 13 of cluster 17's spare gates, so the registers beside it
-  now reach at least 4 unused spare gates within 25 um, not 17 (record R18).
-  No second fix has been tried.
-- The keep-outs are data for this base and this route: a change of the
-  patch or of the base's wires needs new rounds judged by sign-off's routing
-  check (integration notes). The router's corner rule against special wires
-  is not fixed, only avoided.
+- Release 1.3's keep-outs are data for its base and its route: a metal-only
+  fix on a later release needs its own patches, base checksum and keep-outs
+  (integration notes). The router's corner rule against special wires is not
+  fixed, only avoided.
 - The timing views carry no OCV and no shift mode, and every figure that
   rests on the typical-only SRAM views is an estimate (integration notes).
 
@@ -256,8 +273,10 @@ kit of the flow, and `signoff`, the project's sign-off command.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of the sources, bench, coverage and mutants, the flow through global placement with its gates, `signoff --early` on the placed database, the floorplan and scan check, the spare report on the placed database, the four-state reset simulation, the bad-input runs of the project's own checks, and on release 1.3's patched copy the bench, four-state simulation, sign-off of the sources and the zero-test mutant |
+| `make ci` | the test command that CI runs: sign-off of the sources, bench, coverage and mutants, the flow through global placement with its gates, `signoff --early` on the placed database, the floorplan and scan checks, the spare report on the placed database, the four-state reset simulation, the bad-input runs of the project's own checks, the deliberate bugs and the bench with eight lanes |
 | `make sim` | every bench run in Verilator, `make sim TEST=workload` for one |
+| `make sim-lanes8` | every bench run on a copy of the RTL with eight lanes |
+| `make case-mutants` | applies each deliberate bug in `tests/cases/mutant_*.patch` to a copy of the RTL and checks that `err_config` fails first in the segments written for it |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow, saving a database after each stage in `build/flow/` |
 | `make cts`, `make route`, `make eco`, `make eco-swap`, `make gds` | later stages, each from the saved database of the stage before; `eco` repairs the routed database on its extracted wires and routes it again, `eco-swap` closes the rest by threshold-voltage swaps |
@@ -265,11 +284,7 @@ kit of the flow, and `signoff`, the project's sign-off command.
 | `make four-state`, `make scan-shift`, `make vt-mix` | the project's own checks: four-state reset, scan shift through every chain, Vt mix and TT leakage |
 | `make hold-report` | hold buffers by what they feed and what feeds them, and the scan hops by clock leaf, after each stage that repairs hold |
 | `make spare-report` | spare cells of a database (`SPARE_ODB`) by kind and cluster, the largest distance from a register to a cluster, and the checks on ties, dont_touch and keep-outs |
-| `make signoff` | the closed layout to GDS and its Vt-recovery ECO, the sign-off command on both configurations, the project's own checks on both databases, the views, the hold-buffer report and the spare report on both databases, then release 1.3's patch, sign-off of `dru-meco` and the project's checks and views on the patched database: 22 steps that all run (14 at release 1.2, 12 at 1.1, 11 at 1.0); `SIGNOFF_ARGS=--record` records the figures |
-| `make meco` | release 1.3's metal-only patch on the ECO's database (variant `meco`): base checksum, patched synthesis, the changed registers proved, the spares rewired, the patch proved against the patched synthesis, the changed nets routed with all other wires held (with their patch rectangles) and the committed keep-outs, the splice with its comparison of both sessions' rectangles, and the final steps |
-| `make meco-keepouts` | adds the corner-spacing markers of sign-off's routing check of a spliced trial database (`MECO_KEEPOUT_ROUTING`, its routing folder) to the patch route's keep-outs in `flow/dru/meco_keepouts.txt`, each as its own box on its layer |
-| `make meco-paths` | the paths through the used spares of the patched database, setup at slow and hold at fast, one corner a session: the design's worst, each spare's worst, and in full the worst through any used spare and through the fail net into the error register |
-| `make meco-sim`, `make meco-four-state`, `make meco-signoff-ci`, `make meco-zero-mutant` | the bench, four-state simulation and sign-off of the sources on the patched copy in `build/meco`, and the zero-test mutant that the new segments must catch |
+| `make signoff` | the closed layout to GDS and its Vt-recovery ECO, the sign-off command on both configurations, the project's own checks on both databases, the views, the hold-buffer report and the spare report on both databases: 14 steps that all run; `SIGNOFF_ARGS=--record` records the figures |
 | `make views` | the hand-off views of the ECO's database, and `make check-lef`; `VIEWS_VARIANT=base` for the closed design |
 | `make picture` | the layout picture of a database; `PICTURE_ARGS='--spares 25'` marks the spare clusters |
 
@@ -289,8 +304,10 @@ committed files.
 - [Interface](doc/interface.rst): ports, configuration packet, error bits and
   the outcome wherever requests meet.
 - [Integration notes](doc/integration.rst): outline and pins, grid phase,
-  stream order, budgets, clock and reset, supplies and the hand-off views.
+  stream order, budgets, clock and reset, supplies, spare cells, metal-only
+  fixes and the hand-off views.
 - [Design review](doc/design_review.rst): the review findings and what covers
   each.
 - [Test plan](doc/test_plan.rst): the bench runs, the checks at every clock
-  edge, the SRAM models and the mutants that no legal port sequence shows.
+  edge, the SRAM models, the mutants that no legal port sequence shows, and
+  the configuration segments with their deliberate bugs.
