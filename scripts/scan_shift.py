@@ -275,10 +275,23 @@ def main():
     reads = "; ".join(f"read_liberty -ignore_miss_func {path}" for path in liberty_files())
     run(["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {cells}"], os.path.join(work, "cells.log"), 600)
 
+    # Model the other threshold flavours of each RVT model. Repair can swap
+    # a clock gate's Vt, and the function is the same in every flavour.
+    flavours = os.path.join(work, "flavours.sv")
+    with open(flavours, "w") as handle:
+        for model in MODELS:
+            base = os.path.basename(model)[:-len(".sv")]
+            if not base.endswith("_ASAP7_75t_R"):
+                continue
+            text = open(model).read()
+            for vt in ("L", "SL"):
+                handle.write(re.sub(rf"\b{base}\b", base[:-1] + vt, text) + "\n")
+    models = MODELS + [flavours]
+
     # Trace the chains
     say(f"reading {netlist}")
     _, ports, instances = read_netlist(netlist)
-    outputs = port_directions([cells] + MODELS)
+    outputs = port_directions([cells] + models)
     traces = trace_chains(ports, instances, outputs, args.chains)
     scan_flops = {name for name, (cell, pins) in instances.items() if "SI" in pins and "QN" in pins}
 
@@ -321,7 +334,7 @@ def main():
         "--timescale", "1ns/1ps", "--top-module", "scan_shift_tb",
         "-j", str(args.threads), "--build-jobs", str(args.threads), "-O1", "-CFLAGS", "-O1",
         "--Mdir", objects, "-o", "scan_shift_tb", f"+incdir+{work}",
-        cells, *MODELS, netlist, BENCH,
+        cells, *models, netlist, BENCH,
     ], os.path.join(work, "build.log"), args.timeout)
     say(f"built in {build_time:.0f} s")
 
