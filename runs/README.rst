@@ -539,3 +539,13 @@ routed. A run that decided something has its own record.
      - not reached
      - not read
      - `r19_spare_notch_miss.rst <r19_spare_notch_miss.rst>`_
+   * - R20
+     - 923e2dd, from a clean checkout with an empty build folder
+     - ``make signoff SIGNOFF_ARGS=--record``, 14 steps, 2 failed (scan shift on both final databases, no model for an SLVT clock gate): SIGNOFF PASS for ``dru`` and ``dru-eco``
+     - +3.7 (closed), +4.8 (ECO)
+     - 0
+     - +3.6 (closed, FF), +3.6 (ECO, FF)
+     - 0
+     - 0 (routing check and DRC deck)
+     - 7,120.2
+     - `r20_release_1_4.rst <r20_release_1_4.rst>`_
