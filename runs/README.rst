@@ -549,3 +549,13 @@ routed. A run that decided something has its own record.
      - 0 (routing check and DRC deck)
      - 7,120.2
      - `r20_release_1_4.rst <r20_release_1_4.rst>`_
+   * - R20R
+     - 923e2dd on R20's databases
+     - ``signoff run signoff/dru_eco.toml --release``: SIGNOFF PASS, 30 groups, record 18 of 18
+     - +4.8
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 7,120.2
+     - `r20_release_1_4.rst <r20_release_1_4.rst>`_

@@ -188,6 +188,16 @@ nearest cluster. Commit cc3e3a4 judges such registers at the notch's edge on
 a globally placed database, as the spare stage does, and CI passed on it
 (14 of 14 steps, 984 s, beside R20). No flow stage changed.
 
-The release bars (``signoff run --release``) ran on R20's ``dru-eco``
-databases afterwards, row R20R. The picture of the routed closed design and
-of its spare clusters is drawn from R20's ``base/6_final.odb``.
+The release bars ran afterwards on R20's ``dru-eco`` databases, the design
+handed over, with their own output folder (row R20R). They were not run for
+``dru``:
+
+.. code-block:: text
+
+   start 2026-12-25 18:40:55 UTC
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dru-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   end 2026-12-25 19:00:43 UTC, 20 min
+
+The pictures of the routed closed design and of its spare clusters are drawn
+from R20's ``base/6_final.odb``.
