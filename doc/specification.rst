@@ -415,11 +415,19 @@ A start of frame that the schedule could not foresee (inside a line, on a
 line other than 4k, or whose next row does not start a frame) is accepted and
 then waits before its issue while the rows ahead of it are dropped or arrive.
 Such a beat is a framing error and falls outside the latency bound.
-``guide_tready`` is never 1 in two cycles running. It rises at the edge after
-the rules hold, or one edge later if it was 1 just then. The row rule holds
-from the edge at which the row's last beat leaves the cost skid, so a waiting
-guide beat is taken at the third edge after the edge that transfers that last
-beat, if the last beat did not wait in the skid.
+``guide_tready`` is never 1 in two cycles running. A waiting beat is taken at
+the latest of these edges:
+
+* 4P edges after the previous beat was taken, if that beat did not wait before
+  its issue,
+* for a beat that needs the next row, the third edge after the edge that
+  transfers the row's last beat, if that beat did not wait in the cost skid,
+* the third edge after the result transfer that leaves room in the result
+  queue for the beat's four results. The credit for a result taken at the port
+  passes one register before the ready register sees it.
+
+A beat first offered after all three edges is taken at the first or second
+edge after the offer.
 
 The third rule reserves room for every pixel in flight, so a stall of the
 result port never loses a result and needs no hold inside the pipeline. The
