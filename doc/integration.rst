@@ -122,7 +122,7 @@ low, and must be held low for at least 4 cycles. ``scan_en`` must be 0 in
 functional use, since it also opens every clock gate.
 
 The clock's insertion delay from ``clk`` to the registers, as sign-off read it
-on the final design of release 1.4 (run R20), is below. The port
+on the final design of release 1.4 (run R21), is below. The port
 budgets count from the mean, so balance the chip's clock to ``clk`` against
 it.
 
@@ -151,7 +151,7 @@ Supplies
 The supply pins are the M9 straps of the block's M8 and M9 mesh, VDD and VSS.
 Feed them from the chip's bumps or grid above. The block's static drop budget
 is 2% of the supply on each rail. Fed on all its M9 pin shapes, the block
-itself drops 0.89% on VDD and 0.72% on VSS on the workload at TT (run R20,
+itself drops 0.89% on VDD and 0.72% on VSS on the workload at TT (run R21,
 release 1.4). The limit is shared with the chip level, since the drops add. The
 SRAMs' power comes from their Liberty views alone, so these figures are
 estimates. Signals use M2 to M7 only, so you may route over the block on M8 and
@@ -161,7 +161,7 @@ Spare cells
 -----------
 
 The block carries spare cells for a logic fix made in metal alone. They stand
-in 23 clusters (run R20) spread over the standard-cell area of the L, outside the
+in 23 clusters (run R21) spread over the standard-cell area of the L, outside the
 notch, the macros' halos and an 8 um band along the core's edges, so that
 every register lies within 25 um of a cluster. Each cluster holds the
 following RVT cells, named ``spare_NN_KIND_I``:

@@ -559,3 +559,23 @@ routed. A run that decided something has its own record.
      - 0
      - 7,120.2
      - `r20_release_1_4.rst <r20_release_1_4.rst>`_
+   * - R21
+     - deacb6e, from a clean checkout with an empty build folder
+     - ``make signoff SIGNOFF_ARGS=--record``, 14 steps, 0 failed: SIGNOFF PASS for ``dru`` and ``dru-eco``; the layout of R20 repeated exactly
+     - +3.7 (closed), +4.8 (ECO)
+     - 0
+     - +3.6 (closed, FF), +3.6 (ECO, FF)
+     - 0
+     - 0 (routing check and DRC deck)
+     - 7,120.2
+     - `r21_release_1_4.rst <r21_release_1_4.rst>`_
+   * - R21R
+     - 27b93c7 on R21's databases
+     - ``signoff run --release`` on ``signoff/dru.toml`` and ``signoff/dru_eco.toml``, side by side: SIGNOFF PASS for both, 29 and 30 groups, record 18 of 18 each
+     - +3.7 (closed), +4.8 (ECO)
+     - 0
+     - +3.6 (closed, FF), +3.6 (ECO, FF)
+     - 0
+     - 0
+     - 7,120.2
+     - `r21_release_1_4.rst <r21_release_1_4.rst>`_

@@ -8,9 +8,10 @@ disparity and variance from a base-2 softmax, one pixel every 8 cycles. It is
 one flat ASAP7 macro with an L-shaped outline, one clock at 1.125 GHz, four
 blend lanes and six SRAMs.
 
-![Routed design, run R20](doc/images/routed.png)
+![Routed design, run R21](doc/images/routed.png)
 
-Routed closed design of run R20 (release 1.4), from `make picture`: macros dark
+Routed closed design of run R21 (release 1.4), from `make picture
+PICTURE_ODB=build/flow/results/asap7/dru/base/6_final.odb`: macros dark
 blue, flops coloured by unit (weight green, blend blue, softmax cyan,
 regression magenta, linebuf orange, configuration purple, cost skid red), other
 cells grey. The notch at the north-east corner is free for the matcher's cost
@@ -26,27 +27,22 @@ Vt-recovery ECO's database. Its hand-off views are described in the
 integration notes.
 
 Release 1.4 lays the closed design (configuration `dru`) and its
-Vt-recovery ECO (`dru-eco`) out again from that RTL. Its release run R20 was
-one uninterrupted `make signoff` from a clean checkout of commit 923e2dd at
-8 threads (3 h 31 min on this machine). The sign-off
-command gave SIGNOFF PASS for both configurations, but 2 of the 14 steps
-failed: the project's scan-shift script had no model for a clock gate that
-the swap stage had moved to SLVT, and stopped on both final databases before
-simulating. With the model added (commit d771ce8) the script passes on both
-of R20's databases, run by hand. The item stands in `signoff/pending` until
-a `make signoff` passes all 14 steps, so release 1.4 is **not yet signed
-off**. `signoff run signoff/dru_eco.toml --release` passed on R20's
-databases (R20R). Release 1.3 (commit e6229eb, run R18) is the last
-release signed off in full. Release 1.4 carries spare cells for a logic fix
-in metal alone: 23 clusters of 20 RVT spares each, 460 cells and 115 tie
-cells in 71.1 um2, with every register within 22.1 um of a cluster
-(integration notes, record R20).
+Vt-recovery ECO (`dru-eco`) out again from that RTL, and is **signed off**.
+Its release run R21 was one uninterrupted `make signoff` from a clean
+checkout of commit deacb6e with an empty build folder, at 8 threads (2 h 53
+min on this machine): SIGNOFF PASS for both configurations, and all 14 steps
+passed, the project's own checks among them. `signoff --release` passed on
+R21's databases for both configurations (R21R, at commit 27b93c7, whose
+pending list is empty). Release 1.4 carries spare cells for a logic fix in
+metal alone: 23 clusters of 20 RVT spares each, 460 cells and 115 tie cells
+in 71.1 um2, with every register within 22.1 um of a cluster (integration
+notes, records R20 and R21).
 
-![Spare clusters, run R20](doc/images/spares.png)
+![Spare clusters, run R21](doc/images/spares.png)
 
-Spare clusters of run R20's final closed database, from `make picture
-PICTURE_ARGS='--spares 25'`: each cluster is a black box with a circle of
-25 um around it.
+Spare clusters of run R21's final closed database, from `make picture` with
+the same database and `PICTURE_ARGS='--spares 25'`: each cluster is a black
+box with a circle of 25 um around it.
 
 ## Releases
 
@@ -56,22 +52,19 @@ PICTURE_ARGS='--spares 25'`: each cluster is a black box with a circle of
 | 1.1 | 01ce63f | R11, uninterrupted `make signoff` from a clean checkout; repeated exactly by R16, and `signoff --release` on R16's databases: R16R | release 1.0 with the hold buffers recovered: 2,129 instead of 8,178, standard-cell area 7,001.4 instead of 7,440.3 um2; RTL, testbench, outline, pins and limits unchanged |
 | 1.2 | 66f9e3b | R17, uninterrupted `make signoff` from a clean checkout; `signoff --release` on its databases: R17R | release 1.1 with spare cells placed after global placement and their report in `make signoff` and CI, the leaf split after the tree past the tree builder's dummy loads, and the ECO's setup repair kept to cell changes; RTL, testbench, outline, pins and limits unchanged |
 | 1.3 | e6229eb | R18, uninterrupted `make signoff` from a clean checkout (22 steps); `signoff --release` on its `dru-meco` databases: R18R | release 1.2's layout with a metal-only patch: a temperature-0 packet sets the configuration error; 22 spares used, 50 nets routed again on M1 to M4, M5 to M9 unchanged; `rtl/`, testbench, outline, pins and limits unchanged |
-| 1.4 | 923e2dd | R20, uninterrupted `make signoff` from a clean checkout (14 steps, 2 failed: scan shift, pending); `signoff --release` on its `dru-eco` databases: R20R | a new layout from the RTL with the temperature-0 refusal and the bank hold; the spare stage takes registers that global placement leaves over the notch at its edge; testbench, outline, pins and limits unchanged |
+| 1.4 | deacb6e | R21, uninterrupted `make signoff` from a clean checkout (14 steps, 0 failed); `signoff --release` on its `dru` and `dru-eco` databases: R21R | a new layout from the RTL with the temperature-0 refusal and the bank hold; the spare stage takes registers that global placement leaves over the notch at its edge; testbench, outline, pins and limits unchanged |
 
 Each release builds at its commit with the command under "Using the
 repository". Release 1.3's metal-only flow (`flow/meco.mk`, `eco/`,
 `signoff/dru_meco.toml` and the `meco` scripts in `flow/dru/` and
 `scripts/`) stays in the tree and runs at commit e6229eb; later commits
-leave it out of the `Makefile` and CI, since `rtl/` holds its change. CI on
-923e2dd fails its spare report on the globally placed database, where nine
-cost port registers lie over the notch; commit cc3e3a4 mends the report and
-changes no flow stage, and commit d771ce8 mends the scan-shift script.
+leave it out of the `Makefile` and CI, since `rtl/` holds its change.
 
 Release 1.3 and release 1.4 are compared below with the figures of runs R18
-(`dru-meco`) and R20 (`dru-eco`). Earlier releases are compared in records
+(`dru-meco`) and R21 (`dru-eco`). Earlier releases are compared in records
 R11, R17 and R18.
 
-| Figure | Release 1.3 (metal-only patch, R18) | Release 1.4 (Vt-recovery ECO, R20) |
+| Figure | Release 1.3 (metal-only patch, R18) | Release 1.4 (Vt-recovery ECO, R21) |
 |---|---|---|
 | Function | a temperature-0 packet sets bit 1 of `status_err` and is never used; a packet after a one-row frame, or after a frame's first row, can rewrite the tables that the frame before still reads | the same refusal, and packet beats wait until every issued pixel of the bank they would write has read its tables |
 | Layout | release 1.2's, with 22 spares used and 50 nets routed again on M1 to M4 | new, from the RTL |
@@ -87,34 +80,34 @@ R11, R17 and R18.
 | Vt mix, SLVT, LVT and RVT | 7.8%, 61.2%, 31.0% | 7.3%, 61.7%, 31.0% |
 | Static IR drop, VDD and VSS | 0.89%, 0.78% | 0.89%, 0.72% |
 | Routing, DRC and LVS | pass | pass |
-| Scan shift through every chain | pass | failed in R20 for want of a clock-gate model; passes with commit d771ce8 on R20's databases |
+| Scan shift through every chain | pass | pass, 8 of 8 chains on both final databases |
 
 ## Targets and results
 
-Figures of release 1.4 (run R20), from `runs/signoff.csv` and the run's
-console (record R20).
+Figures of release 1.4 (run R21), from `runs/signoff.csv`, the run's
+`report.json` files and its console (record R21).
 
 | Target (the specification's) | Closed design | After the Vt-recovery ECO | Source |
 |---|---|---|---|
-| Core clock 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, with 5% OCV | setup +3.7 ps over 26,862 timed endpoints | setup +4.8 ps | run R20, both configurations |
-| Hold at FF, 0.77 V, 0 C | +3.6 ps | +3.6 ps | run R20, both configurations |
-| Sustained throughput: one pixel per 32/lanes cycles | 8.000 cycles per pixel at 4 lanes (4.000 at 8 lanes, bench only) | the same logic | bench, run R20; `make sim-lanes8` |
-| Latency, guide beat to its last result: at most 96 cycles | 82 cycles, worst over all runs (54 at 8 lanes) | the same logic | bench, run R20; `make sim-lanes8` |
-| About 50,000 placed cells | 47,130 synthesized; 51,667 placed standard cells with the clock tree, repair buffers and 575 spare and tie cells, counted as the Vt mix counts them (without the tap cells, fill, decap and SRAMs) | 51,667 | run R20, `make vt-mix` |
-| Starting utilization 54% | 53.9% over the L core of 29,935 um2 | unchanged placement | `make check-floorplan`, run R20 |
-| Outline fixed at freeze: die bounding box at most 36,132 um2 | 36,131.8 um2 | unchanged outline | run R20 (goals) |
-| SLVT at most 25% of cells | 7.8% (RVT 4.6%: the hold buffers and spares) | 7.3% (LVT 61.7%) | `make vt-mix`, `make vt-eco-report`, run R20 |
-| RVT at least 30% after the ECO | | 31.0% (16,017 of 51,667 cells, spares counted) | `make vt-eco-report`, run R20 |
-| Static IR drop within 2% per rail | VDD 0.89%, VSS 0.72% | VDD 0.89%, VSS 0.72% | run R20, both configurations |
-| Clock-pin slew at most 60 ps at TT | 26.4 ps | 26.4 ps, unchanged clock tree | run R20, both configurations |
-| Port registers within 5% of the period (44.45 ps) of their mean | 38.1 ps at SS, 30.3 at TT, 26.4 at FF | unchanged clock tree | run R20, both configurations |
-| No overflow, no routing violations | 0 overflow, 0 router violations; routing check passes | unchanged wires (frozen check) | run R20 |
-| DRC and LVS | pass (no class beyond a stock block's) | pass | run R20, both configurations |
-| Signal routing on M1 to M7, M8 and M9 for power | signal wires on M2 to M7, supply mesh on M8 and M9 with the supply pins on M9 | unchanged wires | `make check-floorplan`, run R20 |
-| Standard-cell leakage at TT, 0.7 V, 25 C, before and after the ECO (information) | 96.02 uW (SRAMs 773.40 uW, estimate) | 84.96 uW, -11.5% (SRAMs unchanged) | `make vt-eco-report`, run R20 |
+| Core clock 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, with 5% OCV | setup +3.7 ps over 26,862 timed endpoints | setup +4.8 ps | run R21, both configurations |
+| Hold at FF, 0.77 V, 0 C | +3.6 ps | +3.6 ps | run R21, both configurations |
+| Sustained throughput: one pixel per 32/lanes cycles | 8.000 cycles per pixel at 4 lanes (4.000 at 8 lanes, bench only) | the same logic | bench, run R21; `make sim-lanes8` |
+| Latency, guide beat to its last result: at most 96 cycles | 82 cycles, worst over all runs (54 at 8 lanes) | the same logic | bench, run R21; `make sim-lanes8` |
+| About 50,000 placed cells | 47,130 synthesized; 51,667 placed standard cells with the clock tree, repair buffers and 575 spare and tie cells, counted as the Vt mix counts them (without the tap cells, fill, decap and SRAMs) | 51,667 | run R21, `make vt-mix` |
+| Starting utilization 54% | 53.9% over the L core of 29,935 um2 | unchanged placement | `make check-floorplan`, run R21 |
+| Outline fixed at freeze: die bounding box at most 36,132 um2 | 36,131.8 um2 | unchanged outline | run R21 (goals) |
+| SLVT at most 25% of cells | 7.8% (RVT 4.6%: the hold buffers and spares) | 7.3% (LVT 61.7%) | `make vt-mix`, `make vt-eco-report`, run R21 |
+| RVT at least 30% after the ECO | | 31.0% (16,017 of 51,667 cells, spares counted) | `make vt-eco-report`, run R21 |
+| Static IR drop within 2% per rail | VDD 0.89%, VSS 0.72% | VDD 0.89%, VSS 0.72% | run R21, both configurations |
+| Clock-pin slew at most 60 ps at TT | 26.4 ps | 26.4 ps, unchanged clock tree | run R21, both configurations |
+| Port registers within 5% of the period (44.45 ps) of their mean | 38.1 ps at SS, 30.3 at TT, 26.4 at FF | unchanged clock tree | run R21, both configurations |
+| No overflow, no routing violations | 0 overflow, 0 router violations; routing check passes | unchanged wires (frozen check) | run R21 |
+| DRC and LVS | pass (no class beyond a stock block's) | pass | run R21, both configurations |
+| Signal routing on M1 to M7, M8 and M9 for power | signal wires on M2 to M7, supply mesh on M8 and M9 with the supply pins on M9 | unchanged wires | `make check-floorplan`, run R21 |
+| Standard-cell leakage at TT, 0.7 V, 25 C, before and after the ECO (information) | 96.02 uW (SRAMs 773.40 uW, estimate) | 84.96 uW, -11.5% (SRAMs unchanged) | `make vt-eco-report`, run R21 |
 
 Runs are listed in [runs/README.rst](runs/README.rst), and the sign-off
-figures of R20 are recorded in `runs/signoff.csv`.
+figures of R21 are recorded in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -164,40 +157,41 @@ Closed:
   session of its own corner.
 
 Open:
-- Release 1.4 is not signed off in full: run R20's scan-shift steps failed
-  for want of a model of the SLVT clock gate, and pass with commit d771ce8
-  when run by hand on R20's databases. A `make signoff` that passes all 14
-  steps closes the pending row (record R20).
 - The bench cannot see a hold that also stops data rows for a few tens of
   cycles after a bank switch, since it does not check the cycle of
   `cost_tready`; a mutant that did so would survive (test plan). The layout
   is built at 4 lanes only; 8 lanes are checked by the bench alone.
 - Hold buffers: 1,742 in the final closed database of release 1.4, against
-  2,567 in release 1.2. Hold repair at global route took 39 minutes in R20
-  (223 endpoints, about 220 iterations under its cap of 800), against a
-  14-minute global-route stage in R18; the cause was not traced. The share on
-  input ports and on scan hops between leaves was measured in records H1 to
-  H4 and R11, not in R20.
+  2,567 in release 1.2. Hold repair at global route took 30 minutes in R21
+  (about 220 iterations under its cap of 800). Its log shows the 223 misses
+  gone by iteration 40; the other 180 iterations, at about 8 s each, raise
+  the worst hold to the flow's 5 ps margin (record R21). The margin was not
+  changed. The share on input ports and on scan hops between leaves was
+  measured in records H1 to H4 and R11, not in release 1.4.
 - Routing only the changed nets after the ECO's repair: the cause is found
   (the extraction in the same session rewrites the routed wires, record E3)
   and a fix was shown on R3's database, but the flow still routes every net
   again after the repair.
 - Mutants that no legal port sequence can show stay alive, with their
-  arguments in the test plan: in R20's draw 15 (reset of
+  arguments in the test plan: in R21's draws 15 (reset of
   `u_weight.index_valid` stuck at 0), 17 (`u_linebuf.stage_go` stuck at 1 in
   `frame_started`), and in the control draw 90 (reset of
   `u_regress.partial_valid`), 98 (`u_config.pending_next` after
-  `beat_last`) and 101 (`u_linebuf.read_pending`, which CI's draw on cc3e3a4
-  set aside by the tool's own analysis). Mutant 9 (the bank hold's
+  `beat_last`) and 101 (`u_linebuf.read_pending`, which the sign-off tool
+  sets aside in some draws by its own analysis and not in others). Mutant 9 (the bank hold's
   temperature read inverted) is killed by `err_config_13`.
 - Setup passes with little margin: +3.7 ps in the closed design and +4.8 ps
-  after the ECO. Record R17 names what limited release 1.2's worst paths;
-  R20's worst paths were not read.
-- Global placement leaves cost port registers over the notch (nine in R20),
+  after the ECO. On each of R21's five worst paths at SS (in the softmax sum,
+  the weight divider and the blend lanes), all between clock-gated
+  registers, the launch clock arrives 31 to 115 ps after the capture clock,
+  less 21 to 33 ps of reconvergence pessimism (record R21). Nothing was
+  changed for it.
+- Global placement leaves cost port registers over the notch (nine in R21),
   which legalization moves onto the rows beside it. The spare stage and the
   spare report judge them at the notch's edge (record R19).
-- A full release run takes 3 h 31 min on this machine (R20). The release
-  bars take about 40 minutes more.
+- A full release run takes 2 h 53 min on this machine with nothing beside it
+  (R21). The release bars of both configurations, side by side, take
+  24 minutes more.
 - A metal-only fix on release 1.4 needs its own patches, base checksum and
   keep-outs (integration notes). The router's corner rule against special
   wires is not fixed, only avoided.
