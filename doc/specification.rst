@@ -415,6 +415,7 @@ A start of frame that the schedule could not foresee (inside a line, on a
 line other than 4k, or whose next row does not start a frame) is accepted and
 then waits before its issue while the rows ahead of it are dropped or arrive.
 Such a beat is a framing error and falls outside the latency bound.
+
 ``guide_tready`` is never 1 in two cycles running. A waiting beat is taken at
 the latest of these edges:
 
@@ -426,8 +427,8 @@ the latest of these edges:
   queue for the beat's four results. The credit for a result taken at the port
   passes one register before the ready register sees it.
 
-A beat first offered after all three edges is taken at the first or second
-edge after the offer.
+A beat first offered after the latest of these edges is taken at the first or
+second edge after the offer.
 
 The third rule reserves room for every pixel in flight, so a stall of the
 result port never loses a result and needs no hold inside the pipeline. The
